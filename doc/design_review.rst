@@ -1,0 +1,144 @@
+Sokolovite-SCE design review
+============================
+
+The first architecture of the SCE was reviewed against the requirements before
+any RTL was written, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the boundary and the corners, the
+clock and power structure, and the design's own hazards. Eleven faults were
+shown, each with a failing case, and the architecture was changed for each.
+Two further points were raised and left as they were, for the reasons given.
+Sokolovite-SCE specification carries every fix.
+
+Testbench runs are named by their plusargs (``tb/sce_tb.sv``). A row marked
+"due: first full pass" has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A 1x1 kernel over one input chunk with 6 matches in the busiest lane
+       gives passes of 3 cycles, but the two requantizers need 4 cycles for 8
+       lanes. Lanes 3 and 7 are read after the next pass has overwritten their
+       holding registers.
+     - Wrong results
+     - A single-step pass lasts at least ``ceil(LANES/2)`` cycles, set by the
+       step interval rule. The rate is stated as 8 results every 4 cycles.
+     - ``test=short_pass`` (1x1 over one chunk at 1, 3 and 5 matches).
+       ``sce_lane`` assertion that a holding register is not overwritten
+       before both requantizers have read it.
+   * - 2
+     - With back-to-back 4-cycle steps, the third and fourth pairs of a step
+       are indexed and gathered after the next chunk has become current, so
+       4 of 8 products a lane are wrong.
+     - Wrong results
+     - Current registers are staged: match mask at the step boundary, prefix
+       counts one cycle later, values two cycles later.
+     - ``test=back_to_back``, ``test=random +seed=1``,
+       ``test=random +seed=2``
+   * - 3
+     - With the step length known only in cycle 3, a 3-cycle step either
+       waits (12 matched MACs a cycle) or is read early on a guess and waits
+       in the pipeline (9 cycles from mask read to first multiply).
+     - Requirement missed
+     - The step interval is formed in cycle 2 from per-lane match count tests,
+       and each step is launched exactly one interval after the previous one.
+       The rate for each step length is stated.
+     - ``sce_fetch`` and ``sce_lane`` assertions that mask read to first
+       multiply is at most 8 cycles. ``test=workload`` (figures for 4- and
+       3-cycle steps).
+   * - 4
+     - ``LANES`` of 6 or 7 needs 6 or 5 passes and cannot reach 16 matched
+       MACs a cycle (10.7 and 12.8), and at 6 lanes a 7x7 kernel does not fit
+       the weight memory. The nearest-count rule could still choose them.
+     - Requirement missed
+     - ``LANES`` is chosen among 8, 9 and 10. Passes, capacity and legal
+       kernels are stated for each. ``LANES`` is readable in the ID register.
+     - First-synthesis cell count run record in ``runs/``.
+       ``test=registers`` (ID). ``test=workload`` against the throughput goal.
+   * - 5
+     - With a synchronous reset, ``s_act_tready``, ``m_out_tvalid`` and
+       ``cfg_ack`` keep their value until the next edge after the reset is
+       asserted, so a beat is accepted in reset.
+     - Requirement missed
+     - These outputs, ``s_wgt_tready`` and ``cfg_irq`` are gated by the
+       asynchronously asserted output of their domain's reset synchronizer.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - 6
+     - A 5 ns ``core_rst_n`` pulse falls between two ``cfg_clk`` edges. The
+       abandoned job shows neither status nor interrupt, and a start written
+       during the reset runs after it.
+     - Hang or torn read
+     - A cfg-domain flag is set asynchronously by ``core_rst_n``. It sets
+       CORE_RESET and the interrupt, aborts a pending request and refuses
+       starts. Held crossing data has no reset. The core takes a request only
+       after it has seen the request low once since its own reset.
+     - ``test=core_reset`` (short pulse, start during the reset, access in
+       the first cycle after each reset), ``test=cfg_reset``
+   * - 7
+     - A weight chunk with 13 or more values breaks the framing when one beat
+       per weight chunk is assumed, so every later chunk lands a beat off.
+     - Error input corrupts later data
+     - Weight chunks are framed by the same 1, 2 or 3 beat rule as
+       activations. The lowest eight mask bits and their values are kept and
+       WGT_OVERFLOW is set.
+     - ``test=weight_overflow`` (13- and 32-value chunks followed by legal
+       chunks)
+   * - 8
+     - The unit total was given as 48,200 but the units add to 47,200. With a
+       22 um west strip the north macro row has under 1 um of slack.
+     - Local
+     - Total corrected. The west strip takes the width that the north row
+       leaves (at least 16 um), and the outline is derived from the measured
+       netlist after the scan swap.
+     - Floorplan run record in ``runs/``. ``scripts/check_floorplan.tcl``.
+   * - 9
+     - Hold buffers on the 1,322 macro inputs are in no budget. At FF a scan
+       flip-flop launches in about 35 ps against 58 ps of hold and
+       uncertainty, so 2 to 5 buffers a pin (2,600 to 6,600 cells).
+     - Cost
+     - About 4,000 cells and 300 um2 budgeted. Hold buffers may be placed
+       upstream of the channels.
+     - Hold at FF, due: first full pass. Cell count after repair in the run
+       records in ``runs/``.
+   * - 10
+     - The weight port registers were placed in a north channel that does not
+       exist, because the north macros are flush with the edge.
+     - Local
+     - Weight port registers are placed in the pair channels and below the
+       north row.
+     - Port budget check of the sign-off timing, due: first full pass. Placed
+       timing of the weight port paths in the floorplan run record.
+   * - 11
+     - The fakeram Liberty gives each macro about 2.7 mW of clock power at
+       1 GHz, more than the 2.0 mW stated for the SRAMs.
+     - Local
+     - The sign-off adds the stated figure to the Liberty power, which is the
+       conservative reading, and the IR budget uses that sum.
+     - Static IR drop, due: first full pass
+   * - 12
+     - The mask is called an occupancy mask and the lanes AND the two masks,
+       so a set bit marks a present value. This is the opposite polarity to
+       the binary mask of AccelTran: A Sparsity-Aware Accelerator for Dynamic
+       Inference with Transformers, Section III-B6.
+     - None
+     - No change, because the requirements define the polarity. The
+       specification states it with the citation.
+     - Every run, because the cases come from the reference model, for
+       example ``test=random +seed=1``
+   * - 13
+     - The weight memory and the lack of a partial-sum path limit a job to
+       ``K * K * IN_CHUNKS <= 64`` at 8 lanes.
+     - None
+     - No change, because every output is requantized. The specification
+       states the legal layer range for each ``LANES``.
+     - ``test=registers`` (each legality rule refused with CONFIG_ERROR)
+
+The runs ``test=backpressure`` and ``test=saturation`` cover rules of the
+specification (output backpressure, accumulator saturation) that no finding
+concerns.
