@@ -137,7 +137,8 @@ Protocol
    which ``cfg_ack`` is high.
 
 An access is acknowledged no earlier than the cycle after the edge at which
-``cfg_req`` is first sampled high, and within 64 ``cfg_clk`` cycles. Reads of
+``cfg_req`` is first sampled high, and within 64 ``cfg_clk`` cycles, except a
+layer write that waits behind a start (see Conflicts). Reads of
 the core counters take longer than local accesses because they cross into the
 core. Addresses are byte addresses. An address that is not listed below,
 including any address whose two low bits are not 0 and everything from 0x0040
@@ -310,9 +311,9 @@ Access in progress when ``cfg_rst_n`` is asserted     Dropped without ``cfg_ack`
                                                       after the reset.
 Start in the cycles around a cfg reset                Either the job runs with the layer written before the
                                                       reset and DONE follows, or no job runs.
-Start after a cfg reset, before the DONE of a job     Not allowed, because BUSY reads 0 while that job runs.
-that was running at the reset                         Software waits for DONE first. The outcome of such a
-                                                      start is not defined.
+Start after a cfg reset, before the DONE of a job     Accepted (BUSY reads 1). It waits in the crossing
+that was running at the reset                         until that job ends, whose DONE is set first, and then
+                                                      runs. Layer writes wait without ``cfg_ack`` meanwhile.
 ====================================================  =========================================================
 
 

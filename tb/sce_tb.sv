@@ -1,0 +1,1440 @@
+`timescale 1ns/1ps
+
+module sce_tb;
+
+  localparam int LANES = 8;
+  localparam int MAX_BEATS = 8192;
+  localparam int JOB_WORDS = 17;
+  localparam int PIPELINE_DEPTH = 10;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int CFG_ACK_LIMIT = 64;
+  localparam int ERROR_LIMIT = 20;
+  localparam int ACT = 0;
+  localparam int WGT = 1;
+  localparam int OUT = 2;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] ADDR_IN_WIDTH = 16'h0010;
+  localparam logic [15:0] ADDR_IN_CHUNKS = 16'h0014;
+  localparam logic [15:0] ADDR_KERNEL = 16'h0018;
+  localparam logic [15:0] ADDR_STRIDE = 16'h001C;
+  localparam logic [15:0] ADDR_OUT_ROWS = 16'h0020;
+  localparam logic [15:0] ADDR_SCALE = 16'h0024;
+  localparam logic [15:0] ADDR_SHIFT = 16'h0028;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h002C;
+  localparam logic [15:0] ADDR_CYCLES = 16'h0030;
+  localparam logic [15:0] ADDR_MATCHED_MACS = 16'h0034;
+  localparam logic [15:0] ADDR_STALL_CYCLES = 16'h0038;
+  localparam logic [15:0] ADDR_MAC_CYCLES = 16'h003C;
+  localparam logic [31:0] ID_VALUE = 32'h5CE0_0100 | LANES;
+
+  // status bits
+  localparam logic [31:0] BUSY = 32'h001;
+  localparam logic [31:0] DONE = 32'h002;
+  localparam logic [31:0] CORE_RESET = 32'h004;
+  localparam logic [31:0] CORE_IN_RESET = 32'h008;
+  localparam logic [31:0] START_REFUSED = 32'h010;
+  localparam logic [31:0] CONFIG_ERROR = 32'h020;
+  localparam logic [31:0] WGT_OVERFLOW = 32'h100;
+  localparam logic [31:0] ACC_SATURATED = 32'h200;
+  localparam logic [31:0] ACT_FRAME = 32'h400;
+  localparam logic [31:0] WGT_FRAME = 32'h800;
+  localparam logic [31:0] ERROR_BITS = 32'hF00;
+  localparam logic [31:0] STICKY_BITS = 32'hF36;
+  localparam logic [31:0] STATUS_BITS = 32'hF3F;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [127:0] s_act_tdata = '0;
+  logic s_act_tvalid = 1'b0;
+  logic s_act_tready;
+  logic s_act_tlast = 1'b0;
+  logic [127:0] m_out_tdata;
+  logic m_out_tvalid;
+  logic m_out_tready = 1'b0;
+  logic m_out_tlast;
+  logic [127:0] s_wgt_tdata = '0;
+  logic s_wgt_tvalid = 1'b0;
+  logic s_wgt_tready;
+  logic s_wgt_tlast = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic cfg_irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  sce dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_act_tdata(s_act_tdata),
+    .s_act_tvalid(s_act_tvalid),
+    .s_act_tready(s_act_tready),
+    .s_act_tlast(s_act_tlast),
+    .m_out_tdata(m_out_tdata),
+    .m_out_tvalid(m_out_tvalid),
+    .m_out_tready(m_out_tready),
+    .m_out_tlast(m_out_tlast),
+    .s_wgt_tdata(s_wgt_tdata),
+    .s_wgt_tvalid(s_wgt_tvalid),
+    .s_wgt_tready(s_wgt_tready),
+    .s_wgt_tlast(s_wgt_tlast),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real core_period = 1.0;
+  real core_drive = 0.15;
+  real cfg_period = 10.0;
+  real cfg_drive = 0.3;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    core_drive = 0.15 * core_period;
+    forever begin
+      #(core_period / 2.0) core_clk = 1'b1;
+      #(core_period / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // cfg_clk runs with its own phase so that its edges never line up with core_clk
+  initial begin : cfg_clock
+    #3.3;
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period / 2.0);
+    end
+  end
+
+  int core_cycle = 0;
+  int cfg_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
+
+  // verdict
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    $display("error: core cycle %0d: %s", core_cycle, message);
+    errors++;
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL (%0d errors, stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string message);
+    $display("error: core cycle %0d: %s", core_cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void expect_equal(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) fail($sformatf("%s is 0x%08h, expected 0x%08h", what, seen, expected));
+  endfunction
+
+  initial begin : watchdog
+    #(3_000_000.0);
+    fatal("watchdog: the run did not end within 3 ms of simulated time");
+  end
+
+  // case files
+  string case_name = "";
+  logic [31:0] job_words [JOB_WORDS];
+  logic [31:0] layer_words [JOB_WORDS];
+  logic [131:0] act_beats [MAX_BEATS];
+  logic [131:0] wgt_beats [MAX_BEATS];
+  logic [131:0] out_beats [MAX_BEATS];
+  int act_total = 0;
+  int wgt_total = 0;
+  int out_total = 0;
+
+  function automatic bit is_hex(input string text);
+    byte character;
+    for (int i = 0; i < text.len(); i++) begin
+      character = text.getc(i);
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+            (character >= "A" && character <= "F")))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string trimmed(input string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && (text.getc(first) == " " || text.getc(first) == "\t")) first++;
+    while (last >= first && (text.getc(last) == "\n" || text.getc(last) == "\r" ||
+                             text.getc(last) == " " || text.getc(last) == "\t"))
+      last--;
+    if (last < first) return "";
+    return text.substr(first, last);
+  endfunction
+
+  // every data line must hold exactly the expected digits, so that a damaged file stops the run here
+  function automatic int data_lines(input string path, input int digits);
+    int file;
+    int count = 0;
+    string line;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fatal($sformatf("cannot open %s", path));
+      return 0;
+    end
+    while ($fgets(line, file) > 0) begin
+      text = trimmed(line);
+      if (text.len() == 0) continue;
+      if (text.len() >= 2 && text.substr(0, 1) == "//") continue;
+      if (text.len() != digits || !is_hex(text)) fatal($sformatf("%s: cannot parse line '%s'", path, text));
+      count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  function automatic void read_job(input string name);
+    string path = {"tests/cases/", name, "/job.hex"};
+    if (data_lines(path, 8) != JOB_WORDS) fatal($sformatf("%s: expected %0d words", path, JOB_WORDS));
+    $readmemh(path, layer_words);
+    if (layer_words[0] != LANES) fatal($sformatf("%s is written for %0d lanes", path, layer_words[0]));
+  endfunction
+
+  function automatic int read_beats(input string name, input string file, input int expected);
+    string path = {"tests/cases/", name, "/", file};
+    int count = data_lines(path, 33);
+    if (count != expected) fatal($sformatf("%s holds %0d beats, job.hex says %0d", path, count, expected));
+    if (count > MAX_BEATS) fatal($sformatf("%s holds more than %0d beats", path, MAX_BEATS));
+    return count;
+  endfunction
+
+  function automatic void load_case(input string name);
+    read_job(name);
+    job_words = layer_words;
+    case_name = name;
+    act_total = read_beats(name, "act.hex", job_words[9]);
+    wgt_total = read_beats(name, "wgt.hex", job_words[10]);
+    out_total = read_beats(name, "out.hex", job_words[11]);
+    $readmemh({"tests/cases/", name, "/act.hex"}, act_beats);
+    $readmemh({"tests/cases/", name, "/wgt.hex"}, wgt_beats);
+    $readmemh({"tests/cases/", name, "/out.hex"}, out_beats);
+  endfunction
+
+  function automatic void load_weights(input string name);
+    read_job(name);
+    wgt_total = read_beats(name, "wgt.hex", layer_words[10]);
+    $readmemh({"tests/cases/", name, "/wgt.hex"}, wgt_beats);
+  endfunction
+
+  // stall patterns
+  int bubble_percent [3] = '{0, 0, 0};
+  int pause_permille [3] = '{0, 0, 0};
+  int pause_length [3] = '{1, 1, 1};
+  int pause_left [3] = '{0, 0, 0};
+  bit stream_hold [3] = '{0, 0, 0};
+  logic [31:0] random_state [3] = '{32'h1234_5678, 32'h9abc_def1, 32'h0fed_cba9};
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next = value;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] draw(input int stream);
+    random_state[stream] = xorshift(random_state[stream]);
+    return random_state[stream];
+  endfunction
+
+  function automatic bit stream_go(input int stream);
+    if (stream_hold[stream]) return 1'b0;
+    if (pause_left[stream] > 0) begin
+      pause_left[stream]--;
+      return 1'b0;
+    end
+    if (draw(stream) % 1000 < pause_permille[stream]) begin
+      pause_left[stream] = pause_length[stream] / 2 + int'(draw(stream) % pause_length[stream]);
+      return 1'b0;
+    end
+    return (draw(stream) % 100) >= bubble_percent[stream];
+  endfunction
+
+  function automatic void no_stalls();
+    for (int stream = 0; stream < 3; stream++) begin
+      bubble_percent[stream] = 0;
+      pause_permille[stream] = 0;
+      pause_length[stream] = 1;
+      pause_left[stream] = 0;
+      stream_hold[stream] = 1'b0;
+    end
+  endfunction
+
+  function automatic void set_stalls(input int stream, input int bubbles, input int pauses, input int length);
+    bubble_percent[stream] = bubbles;
+    pause_permille[stream] = pauses;
+    pause_length[stream] = length < 1 ? 1 : length;
+  endfunction
+
+  function automatic void seed_stalls(input int seed);
+    for (int stream = 0; stream < 3; stream++) begin
+      random_state[stream] = 32'h2545_F491 * (seed + 1) + 32'h9E37_79B9 * (stream + 1);
+      if (random_state[stream] == 0) random_state[stream] = 32'h1;
+    end
+  endfunction
+
+  // stream bookkeeping
+  int act_count = 0;
+  int act_index = 0;
+  int wgt_count = 0;
+  int wgt_index = 0;
+  int out_count = 0;
+  int out_index = 0;
+  int act_arm_count = 0;
+  int wgt_arm_count = 0;
+  bit act_arm = 1'b0;
+  bit wgt_arm = 1'b0;
+  bit act_window = 1'b0;
+  bit wgt_window = 1'b0;
+  bit job_active = 1'b0;
+  int last_transfer_cycle = 0;
+  int start_cycle = 0;
+  int out_done_cycle = 0;
+  int out_mismatches = 0;
+
+  function automatic void arm_act(input int count);
+    act_arm_count = count;
+    act_arm = 1'b1;
+  endfunction
+
+  function automatic void arm_wgt(input int count);
+    wgt_arm_count = count;
+    wgt_arm = 1'b1;
+  endfunction
+
+  function automatic void arm_out(input int count);
+    out_count = count;
+    out_index = 0;
+    out_mismatches = 0;
+  endfunction
+
+  // activation source
+  initial begin : act_source
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = s_act_tvalid && s_act_tready;
+      if (accepted) begin
+        if (!act_window) fail($sformatf("activation beat %0d accepted outside a job", act_index));
+        act_index++;
+        last_transfer_cycle = core_cycle;
+        if (act_index >= act_count) act_window = 1'b0;
+      end
+      #(core_drive);
+      if (act_arm) begin
+        act_arm = 1'b0;
+        act_index = 0;
+        act_count = act_arm_count;
+        s_act_tvalid = 1'b0;
+      end
+      else if (s_act_tvalid && !accepted) continue;
+      if (act_index < act_count && stream_go(ACT)) begin
+        s_act_tvalid = 1'b1;
+        s_act_tdata = act_beats[act_index][127:0];
+        s_act_tlast = act_beats[act_index][128];
+      end
+      else begin
+        s_act_tvalid = 1'b0;
+        s_act_tdata = '0;
+        s_act_tlast = 1'b0;
+      end
+    end
+  end
+
+  // weight source
+  initial begin : wgt_source
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = s_wgt_tvalid && s_wgt_tready;
+      if (accepted) begin
+        if (!wgt_window) fail($sformatf("weight beat %0d accepted outside the weight phase", wgt_index));
+        wgt_index++;
+        last_transfer_cycle = core_cycle;
+        if (wgt_index >= wgt_count) wgt_window = 1'b0;
+      end
+      #(core_drive);
+      if (wgt_arm) begin
+        wgt_arm = 1'b0;
+        wgt_index = 0;
+        wgt_count = wgt_arm_count;
+        s_wgt_tvalid = 1'b0;
+      end
+      else if (s_wgt_tvalid && !accepted) continue;
+      if (wgt_index < wgt_count && stream_go(WGT)) begin
+        s_wgt_tvalid = 1'b1;
+        s_wgt_tdata = wgt_beats[wgt_index][127:0];
+        s_wgt_tlast = wgt_beats[wgt_index][128];
+      end
+      else begin
+        s_wgt_tvalid = 1'b0;
+        s_wgt_tdata = '0;
+        s_wgt_tlast = 1'b0;
+      end
+    end
+  end
+
+  // output sink
+  bit core_reset_seen = 1'b0;
+  bit out_stalled = 1'b0;
+  logic [128:0] out_held = '0;
+
+  always @(negedge core_rst_n) core_reset_seen = 1'b1;
+
+  initial begin : out_sink
+    forever begin
+      @(posedge core_clk);
+      if (out_stalled && !core_reset_seen && core_rst_n) begin
+        if (!m_out_tvalid) fail("m_out_tvalid fell before its beat was accepted");
+        else if ({m_out_tlast, m_out_tdata} !== out_held) fail("m_out beat changed while m_out_tready was low");
+      end
+      core_reset_seen = 1'b0;
+      out_stalled = m_out_tvalid && !m_out_tready;
+      out_held = {m_out_tlast, m_out_tdata};
+      if (m_out_tvalid && m_out_tready) begin
+        last_transfer_cycle = core_cycle;
+        if (out_index >= out_count) fail($sformatf("unexpected output beat %0d (%0d expected)", out_index, out_count));
+        else if ({m_out_tlast, m_out_tdata} !== out_beats[out_index][128:0]) begin
+          out_mismatches++;
+          if (out_mismatches <= 4)
+            fail($sformatf("%s output beat %0d: expected tlast %0d tdata %032h, seen tlast %0d tdata %032h",
+                           case_name, out_index, out_beats[out_index][128], out_beats[out_index][127:0],
+                           m_out_tlast, m_out_tdata));
+        end
+        out_index++;
+        if (out_index == out_count) out_done_cycle = core_cycle;
+      end
+      #(core_drive);
+      m_out_tready = stream_go(OUT);
+    end
+  end
+
+  // progress watchdog
+  always @(posedge core_clk) begin
+    if (job_active && core_cycle - last_transfer_cycle > PROGRESS_LIMIT)
+      fatal($sformatf("%s: no stream transfer for %0d core cycles (act %0d/%0d, wgt %0d/%0d, out %0d/%0d)",
+                      case_name, PROGRESS_LIMIT, act_index, act_count, wgt_index, wgt_count, out_index, out_count));
+  end
+
+  // handshake outputs around resets
+  bit checks_on = 1'b0;
+  int core_quiet_edges = 0;
+  int cfg_quiet_edges = 0;
+  bit previous_ack = 1'b0;
+  logic [31:0] irq_enable_shadow = '0;
+  int irq_enable_written = 0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_quiet_edges < 2 && (s_act_tready || s_wgt_tready || m_out_tvalid))
+      fail($sformatf("stream handshake high in core reset or the first cycle after it (tready act %0d wgt %0d, tvalid %0d)",
+                     s_act_tready, s_wgt_tready, m_out_tvalid));
+    if (!core_rst_n) core_quiet_edges = 0;
+    else if (core_quiet_edges < 2) core_quiet_edges++;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (checks_on) begin
+      if (cfg_quiet_edges < 2 && (cfg_ack || cfg_irq))
+        fail($sformatf("cfg_ack %0d or cfg_irq %0d high during cfg reset or the first cycle after it", cfg_ack, cfg_irq));
+      if (cfg_ack && !cfg_req) fail("cfg_ack without a request");
+      if (cfg_ack && previous_ack) fail("cfg_ack high for two cycles");
+      if (!cfg_ack && cfg_rdata != 0 && cfg_quiet_edges >= 3 && cfg_rst_n)
+        fail($sformatf("cfg_rdata 0x%08h without cfg_ack", cfg_rdata));
+      if (cfg_irq && irq_enable_shadow == 0 && cfg_cycle - irq_enable_written > 3 && cfg_quiet_edges >= 2)
+        fail("cfg_irq high with IRQ_ENABLE clear");
+    end
+    previous_ack = cfg_ack;
+    if (!cfg_rst_n) cfg_quiet_edges = 0;
+    else if (cfg_quiet_edges < 3) cfg_quiet_edges++;
+  end
+
+  // control port
+  int cfg_waited = 0;
+
+  // raises the request at once, so the caller must be just past a cfg_clk edge
+  task automatic cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      cfg_waited++;
+      if (cfg_waited > CFG_ACK_LIMIT && !cfg_ack)
+        fatal($sformatf("no cfg_ack within %0d cycles for %s of 0x%04h", CFG_ACK_LIMIT, write ? "write" : "read", address));
+    end while (!cfg_ack);
+    read_data = cfg_rdata;
+    if (write && address == ADDR_IRQ_ENABLE) begin
+      irq_enable_shadow = data & STICKY_BITS;
+      irq_enable_written = cfg_cycle;
+    end
+    #(cfg_drive);
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    cfg_transfer(write, address, data, read_data);
+  endtask
+
+  task automatic cfg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic cfg_read(input logic [15:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic cfg_check(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    cfg_read(address, value);
+    expect_equal($sformatf("register 0x%04h", address), value, expected);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    cfg_read(ADDR_STATUS, status);
+    if ((status & ~STATUS_BITS) != 0) fail($sformatf("STATUS 0x%08h has undefined bits set", status));
+  endtask
+
+  task automatic clear_status();
+    logic [31:0] status;
+    cfg_write(ADDR_STATUS, STICKY_BITS);
+    read_status(status);
+    if ((status & STICKY_BITS) != 0) fail($sformatf("STATUS 0x%08h after clearing every sticky bit", status));
+  endtask
+
+  task automatic cfg_wait(input int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // layer registers
+  logic [15:0] layer_address [8] = '{ADDR_IN_WIDTH, ADDR_IN_CHUNKS, ADDR_KERNEL, ADDR_STRIDE,
+                                     ADDR_OUT_ROWS, ADDR_SCALE, ADDR_SHIFT, ADDR_THRESHOLD};
+  logic [31:0] layer_mask [8] = '{32'hFF, 32'h7F, 32'h7, 32'h3, 32'hFFFF, 32'hFFFF, 32'h1F, 32'h7F};
+
+  task automatic write_layer(input logic [31:0] in_width, input logic [31:0] in_chunks, input logic [31:0] kernel,
+                             input logic [31:0] stride, input logic [31:0] out_rows);
+    cfg_write(ADDR_IN_WIDTH, in_width);
+    cfg_write(ADDR_IN_CHUNKS, in_chunks);
+    cfg_write(ADDR_KERNEL, kernel);
+    cfg_write(ADDR_STRIDE, stride);
+    cfg_write(ADDR_OUT_ROWS, out_rows);
+  endtask
+
+  task automatic write_layer_of(input string name);
+    read_job(name);
+    for (int i = 0; i < 8; i++) cfg_write(layer_address[i], layer_words[i + 1]);
+  endtask
+
+  task automatic check_layer_of(input string name);
+    read_job(name);
+    for (int i = 0; i < 8; i++) cfg_check(layer_address[i], layer_words[i + 1]);
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b0;
+    job_active = 1'b0;
+    act_window = 1'b0;
+    wgt_window = 1'b0;
+    #(0.05 * core_period);
+    if (s_act_tready || s_wgt_tready || m_out_tvalid)
+      fail("stream handshake outputs did not fall as core_rst_n was asserted");
+    arm_out(0);
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_assert();
+    @(posedge cfg_clk);
+    #(0.4 * cfg_period);
+    cfg_rst_n = 1'b0;
+    irq_enable_shadow = '0;
+    #(0.05 * core_period);
+    if (cfg_ack || cfg_irq) fail("cfg_ack or cfg_irq did not fall as cfg_rst_n was asserted");
+  endtask
+
+  task automatic cfg_reset_release();
+    @(posedge cfg_clk);
+    #(0.4 * cfg_period);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_flag_clear();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status & CORE_IN_RESET) != 0 && polls < 20);
+    if ((status & CORE_IN_RESET) != 0) fail("CORE_IN_RESET still set 20 reads after core_rst_n was released");
+  endtask
+
+  task automatic power_up();
+    checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    m_out_tready = 1'b1;
+    core_wait(3);
+    checks_on = 1'b1;
+    core_wait(20);
+    core_reset_release();
+    cfg_wait(4);
+    cfg_reset_release();
+    cfg_wait(4);
+    clear_status();
+  endtask
+
+  // jobs
+  int counter_cycles = 0;
+  int counter_macs = 0;
+  int counter_stalls = 0;
+  int counter_mac_cycles = 0;
+  int port_cycles = 0;
+  int job_errors = 0;
+
+  task automatic start_job(input bit arm_act_source, input bit arm_wgt_source);
+    job_errors = errors;
+    if (arm_act_source) arm_act(act_total);
+    if (arm_wgt_source) arm_wgt(wgt_total);
+    arm_out(out_total);
+    act_window = act_total > 0;
+    wgt_window = wgt_total > 0;
+    last_transfer_cycle = core_cycle;
+    start_cycle = core_cycle;
+    job_active = 1'b1;
+    cfg_write(ADDR_CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_streams();
+    while (out_index < out_count || act_window || wgt_window) @(posedge core_clk);
+    job_active = 1'b0;
+  endtask
+
+  // tight marks a case whose steps all have matches and whose streams never stall
+  task automatic finish_job(input logic [31:0] expected_flags, input bit tight);
+    logic [31:0] status;
+    logic [31:0] value;
+    int polls = 0;
+    wait_streams();
+    port_cycles = out_done_cycle - start_cycle;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status & DONE) == 0 && polls < 50);
+    if ((status & DONE) == 0) fail($sformatf("%s: DONE not set 50 reads after the last output beat", case_name));
+    if ((status & BUSY) != 0) fail($sformatf("%s: BUSY still set with DONE", case_name));
+    expect_equal({case_name, " error bits"}, status & ERROR_BITS, job_words[12]);
+    expect_equal({case_name, " start and reset flags"}, status & (START_REFUSED | CONFIG_ERROR | CORE_RESET | CORE_IN_RESET),
+                 expected_flags);
+
+    cfg_read(ADDR_CYCLES, value);
+    counter_cycles = value;
+    cfg_read(ADDR_MATCHED_MACS, value);
+    counter_macs = value;
+    cfg_read(ADDR_STALL_CYCLES, value);
+    counter_stalls = value;
+    cfg_read(ADDR_MAC_CYCLES, value);
+    counter_mac_cycles = value;
+    expect_equal({case_name, " MATCHED_MACS"}, counter_macs, job_words[13]);
+    cfg_check(ADDR_MATCHED_MACS, job_words[13]);
+    cfg_check(ADDR_CYCLES, counter_cycles);
+
+    if (counter_cycles > port_cycles)
+      fail($sformatf("%s: CYCLES %0d exceeds the %0d cycles seen at the ports", case_name, counter_cycles, port_cycles));
+    if (counter_cycles < int'(job_words[10] + job_words[15]))
+      fail($sformatf("%s: CYCLES %0d is below %0d weight beats plus %0d compute cycles", case_name, counter_cycles,
+                     job_words[10], job_words[15]));
+    if (counter_mac_cycles > counter_cycles)
+      fail($sformatf("%s: MAC_CYCLES %0d exceeds CYCLES %0d", case_name, counter_mac_cycles, counter_cycles));
+    if (counter_stalls > counter_cycles)
+      fail($sformatf("%s: STALL_CYCLES %0d exceeds CYCLES %0d", case_name, counter_stalls, counter_cycles));
+    if (job_words[13] != 0 && counter_mac_cycles == 0) fail($sformatf("%s: MAC_CYCLES is 0", case_name));
+    if (tight && counter_mac_cycles < int'(job_words[15]) - PIPELINE_DEPTH)
+      fail($sformatf("%s: MAC_CYCLES %0d is below %0d minimum compute cycles less the pipeline depth", case_name,
+                     counter_mac_cycles, job_words[15]));
+    if (tight && counter_mac_cycles > int'(job_words[15]))
+      fail($sformatf("%s: MAC_CYCLES %0d exceeds %0d minimum compute cycles with no stall", case_name,
+                     counter_mac_cycles, job_words[15]));
+    if (tight && counter_stalls != 0)
+      fail($sformatf("%s: STALL_CYCLES %0d with every row written in time and no output backpressure", case_name,
+                     counter_stalls));
+
+    $display("job %s: %0d cycles, %0d matched MACs in %0d MAC cycles, %0d stall cycles, %s", case_name,
+             counter_cycles, counter_macs, counter_mac_cycles, counter_stalls, errors == job_errors ? "pass" : "fail");
+  endtask
+
+  task automatic run_case(input string name, input bit tight);
+    load_case(name);
+    write_layer_of(name);
+    clear_status();
+    start_job(1'b1, 1'b1);
+    finish_job('0, tight);
+    clear_status();
+  endtask
+
+  function automatic string two_decimals(input int numerator, input int denominator);
+    if (denominator == 0) return "0.00";
+    return $sformatf("%0.2f", real'(numerator) / real'(denominator));
+  endfunction
+
+  // runs
+  task automatic test_workload();
+    no_stalls();
+    run_case("workload", 1'b1);
+    if (counter_mac_cycles == 0) fail("workload: no MAC cycles to rate");
+    $display("FIGURE matched_macs_per_cycle %s", two_decimals(counter_macs, counter_mac_cycles));
+    $display("FIGURE cycles %0d", counter_cycles);
+    run_case("rate3", 1'b1);
+    if (counter_mac_cycles == 0) fail("rate3: no MAC cycles to rate");
+    $display("FIGURE matched_macs_per_cycle_3cycle %s", two_decimals(counter_macs, counter_mac_cycles));
+  endtask
+
+  task automatic test_random(input int seed);
+    seed_stalls(seed);
+    set_stalls(ACT, 25, 4, 40);
+    set_stalls(WGT, 25, 4, 40);
+    set_stalls(OUT, 30, 6, 60);
+    if (seed % 2 == 1) begin
+      run_case("random_a", 1'b0);
+      run_case("random_b", 1'b0);
+      run_case("random_c", 1'b0);
+    end
+    else begin
+      run_case("random_d", 1'b0);
+      run_case("random_e", 1'b0);
+      run_case("random_f", 1'b0);
+    end
+  endtask
+
+  // the next job is started in the cycle after the DONE interrupt is seen, while the done crossing may still be busy
+  task automatic test_back_to_back();
+    logic [31:0] status;
+    logic [31:0] ignored;
+    int bound;
+    no_stalls();
+    run_case("back_to_back", 1'b1);
+
+    load_case("small");
+    write_layer_of("small");
+    cfg_write(ADDR_IRQ_ENABLE, DONE);
+    start_job(1'b1, 1'b1);
+    write_layer_of("short_m5");
+    wait_streams();
+    $display("job %s: outputs %s, counters left to the next job's start", case_name,
+             errors == job_errors ? "pass" : "fail");
+    load_case("short_m5");
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    bound = 0;
+    do begin
+      @(posedge cfg_clk);
+      bound++;
+    end while (!cfg_irq && bound < 200);
+    if (!cfg_irq) fatal("no DONE interrupt after the last output beat of small");
+    #(cfg_drive);
+    job_errors = errors;
+    arm_out(out_total);
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    last_transfer_cycle = core_cycle;
+    start_cycle = core_cycle;
+    job_active = 1'b1;
+    cfg_transfer(1'b1, ADDR_CONTROL, 32'h1, ignored);
+    read_status(status);
+    expect_equal("STATUS after a start on the DONE interrupt", status & (BUSY | DONE | START_REFUSED), BUSY | DONE);
+    cfg_write(ADDR_STATUS, DONE);
+    read_status(status);
+    expect_equal("STATUS after clearing DONE of the previous job", status & (BUSY | DONE), BUSY);
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    finish_job('0, 1'b0);
+    clear_status();
+
+    // starts swept across the arrival of the previous job's done
+    for (int delay = 0; delay < 6; delay++) start_near_done(delay);
+    $display("start near a done: %0d refused while busy, %0d accepted", near_refused, near_accepted);
+  endtask
+
+  int near_refused = 0;
+  int near_accepted = 0;
+
+  task automatic start_near_done(input int delay);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    int polls;
+    load_case("short_m5");
+    write_layer_of("short_m5");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    wait_streams();
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    repeat (delay + 1) @(posedge cfg_clk);
+    #(cfg_drive);
+    job_errors = errors;
+    arm_out(out_total);
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    last_transfer_cycle = core_cycle;
+    start_cycle = core_cycle;
+    job_active = 1'b1;
+    cfg_transfer(1'b1, ADDR_CONTROL, 32'h1, ignored);
+    read_status(status);
+
+    if ((status & START_REFUSED) != 0) begin
+      near_refused++;
+      job_active = 1'b0;
+      act_window = 1'b0;
+      wgt_window = 1'b0;
+      if (act_index != 0 || wgt_index != 0) fail("beats accepted after a refused start");
+      polls = 0;
+      while ((status & DONE) == 0 && polls < 50) begin
+        read_status(status);
+        polls++;
+      end
+      if ((status & (DONE | BUSY)) != DONE) fail($sformatf("STATUS 0x%08h after a start refused near a done", status));
+      clear_status();
+      start_job(1'b0, 1'b0);
+    end
+    else begin
+      near_accepted++;
+      expect_equal("STATUS after a start accepted near a done", status & (BUSY | DONE), BUSY | DONE);
+      cfg_write(ADDR_STATUS, DONE);
+      read_status(status);
+      expect_equal("STATUS after clearing the previous DONE", status & (BUSY | DONE), BUSY);
+    end
+    finish_job('0, 1'b0);
+    clear_status();
+  endtask
+
+  task automatic test_short_pass();
+    no_stalls();
+    run_case("short_m1", 1'b1);
+    run_case("short_m3", 1'b1);
+    run_case("short_m5", 1'b1);
+  endtask
+
+  // the output is held off long enough to fill the output memory, so issue must stop at a pixel
+  task automatic test_backpressure();
+    seed_stalls(7);
+    set_stalls(ACT, 30, 10, 100);
+    set_stalls(WGT, 30, 10, 100);
+    set_stalls(OUT, 20, 20, 300);
+    load_case("backpressure");
+    write_layer_of("backpressure");
+    clear_status();
+    stream_hold[OUT] = 1'b1;
+    start_job(1'b1, 1'b1);
+    core_wait(3000);
+    if (out_index != 0) fail("backpressure: output beats accepted while m_out_tready was low");
+    stream_hold[OUT] = 1'b0;
+    finish_job('0, 1'b0);
+    if (counter_stalls == 0) fail("backpressure: STALL_CYCLES is 0 after 3000 cycles without output room");
+    clear_status();
+  endtask
+
+  // a chunk of exactly eight values keeps them when more are set above its eighth, so the job's outputs stand
+  logic [131:0] staged_beats [MAX_BEATS];
+
+  function automatic int frame_beats(input int values);
+    return values <= 12 ? 1 : values <= 28 ? 2 : 3;
+  endfunction
+
+  function automatic int widen_weight_chunks();
+    logic [31:0] mask;
+    logic [7:0] values [32];
+    logic [127:0] beat;
+    int source = 0;
+    int target = 0;
+    int widened = 0;
+    int count;
+    int top;
+    int extra;
+    while (source < wgt_total) begin
+      mask = wgt_beats[source][31:0];
+      count = $countones(mask);
+      for (int i = 0; i < 32; i++) values[i] = '0;
+      for (int i = 0; i < 12; i++) values[i] = wgt_beats[source][32 + 8 * i +: 8];
+      if (count > 12) for (int i = 0; i < 16; i++) values[12 + i] = wgt_beats[source + 1][8 * i +: 8];
+      if (count > 28) for (int i = 0; i < 4; i++) values[28 + i] = wgt_beats[source + 2][8 * i +: 8];
+      source += frame_beats(count);
+
+      if (count == 8 && !mask[31]) begin
+        top = 31;
+        while (!mask[top]) top--;
+        extra = widened % 2 == 0 ? 31 - top : (32 - top) / 2;
+        for (int i = 0; i < extra; i++) begin
+          mask[top + 1 + i] = 1'b1;
+          values[8 + i] = 8'(i + 1);
+        end
+        count += extra;
+        widened++;
+      end
+
+      beat = '0;
+      beat[31:0] = mask;
+      for (int i = 0; i < 12; i++) beat[32 + 8 * i +: 8] = values[i];
+      staged_beats[target] = {4'b0, beat};
+      target++;
+      if (count > 12) begin
+        beat = '0;
+        for (int i = 0; i < 16; i++) beat[8 * i +: 8] = values[12 + i];
+        staged_beats[target] = {4'b0, beat};
+      target++;
+      end
+      if (count > 28) begin
+        beat = '0;
+        for (int i = 0; i < 4; i++) beat[8 * i +: 8] = values[28 + i];
+        staged_beats[target] = {4'b0, beat};
+      target++;
+      end
+      if (target > MAX_BEATS - 3) fatal("widened weight stream does not fit");
+    end
+    staged_beats[target - 1][128] = 1'b1;
+    for (int i = 0; i < target; i++) wgt_beats[i] = staged_beats[i];
+    wgt_total = target;
+    job_words[10] = target;
+    job_words[12] = job_words[12] | WGT_OVERFLOW;
+    return widened;
+  endfunction
+
+  // the beat count governs framing, so misplaced tlast flags change the error bits and nothing else
+  task automatic test_weight_overflow();
+    int row_end;
+    int widened;
+    seed_stalls(3);
+    set_stalls(WGT, 30, 0, 1);
+    run_case("weight_overflow", 1'b0);
+
+    load_case("small");
+    row_end = 0;
+    while (row_end < act_total && act_beats[row_end][128] == 1'b0) row_end++;
+    act_beats[row_end][128] = 1'b0;
+    act_beats[0][128] = 1'b1;
+    wgt_beats[wgt_total - 1][128] = 1'b0;
+    wgt_beats[5][128] = 1'b1;
+    job_words[12] = ACT_FRAME | WGT_FRAME;
+    write_layer_of("small");
+    clear_status();
+    cfg_write(ADDR_IRQ_ENABLE, ACT_FRAME);
+    start_job(1'b1, 1'b1);
+    finish_job('0, 1'b0);
+    if (!cfg_irq) fail("cfg_irq low with ACT_FRAME set and enabled");
+    cfg_write(ADDR_STATUS, ACT_FRAME);
+    cfg_wait(3);
+    if (cfg_irq) fail("cfg_irq high after ACT_FRAME was cleared");
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    clear_status();
+
+    load_case("small");
+    widened = widen_weight_chunks();
+    $display("small with %0d weight chunks widened past eight values, %0d weight beats", widened, wgt_total);
+    write_layer_of("small");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    finish_job('0, 1'b0);
+    clear_status();
+  endtask
+
+  // phases of the core reset run, each a reset in mid-traffic
+  task automatic core_reset_checks(input bit refused_start, input string next_case);
+    logic [31:0] status;
+    logic [31:0] value;
+    read_status(status);
+    if ((status & (CORE_IN_RESET | CORE_RESET)) != (CORE_IN_RESET | CORE_RESET))
+      fail($sformatf("STATUS 0x%08h during core reset lacks CORE_IN_RESET and CORE_RESET", status));
+    if ((status & BUSY) != 0) fail($sformatf("STATUS 0x%08h: BUSY still set during core reset", status));
+    cfg_read(ADDR_MATCHED_MACS, value);
+    expect_equal("MATCHED_MACS during core reset", value, 0);
+    if (refused_start) begin
+      cfg_write(ADDR_CONTROL, 32'h1);
+      read_status(status);
+      if ((status & (START_REFUSED | CONFIG_ERROR)) != START_REFUSED)
+        fail($sformatf("STATUS 0x%08h after a start during core reset, expected START_REFUSED alone", status));
+    end
+
+    load_case(next_case);
+    core_reset_release();
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    cfg_read(ADDR_MATCHED_MACS, value);
+    expect_equal("MATCHED_MACS read in the first cycle after core reset", value, 0);
+    wait_core_flag_clear();
+    read_status(status);
+    if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after core reset lacks CORE_RESET", status));
+    if ((status & BUSY) != 0) fail($sformatf("STATUS 0x%08h: BUSY set after core reset", status));
+    if (refused_start && (status & START_REFUSED) == 0) fail("START_REFUSED lost after core reset");
+    if ((status & ERROR_BITS) != 0) fail($sformatf("STATUS 0x%08h: error bits after core reset", status));
+    core_wait(200);
+    if (act_index != 0 || wgt_index != 0) fail("beats accepted after core reset with no job started");
+    clear_status();
+  endtask
+
+  int starts_refused = 0;
+  int starts_run = 0;
+  int starts_abandoned = 0;
+
+  // whatever the start had reached when the core reset came, either no job runs or a whole job does
+  task automatic reset_around_start(input real offset, input real width);
+    logic [31:0] status;
+    arm_act(0);
+    arm_wgt(0);
+    arm_out(0);
+    job_errors = errors;
+    start_cycle = core_cycle;
+    fork
+      cfg_write(ADDR_CONTROL, 32'h1);
+      begin
+        @(posedge cfg_req);
+        #(offset);
+        core_rst_n = 1'b0;
+        #(width);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_core_flag_clear();
+    read_status(status);
+    if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after a core reset lacks CORE_RESET", status));
+
+    if ((status & BUSY) != 0) begin
+      if ((status & START_REFUSED) != 0) fail($sformatf("STATUS 0x%08h: BUSY with START_REFUSED", status));
+      arm_act(act_total);
+      arm_wgt(wgt_total);
+      arm_out(out_total);
+      act_window = 1'b1;
+      wgt_window = 1'b1;
+      last_transfer_cycle = core_cycle;
+      job_active = 1'b1;
+      finish_job(CORE_RESET, 1'b0);
+      starts_run++;
+    end
+    else begin
+      if ((status & START_REFUSED) != 0) starts_refused++;
+      else starts_abandoned++;
+      arm_act(act_total);
+      arm_wgt(wgt_total);
+      core_wait(300);
+      read_status(status);
+      if ((status & (BUSY | DONE)) != 0)
+        fail($sformatf("STATUS 0x%08h: a job ran after its start met a core reset", status));
+      arm_act(0);
+      arm_wgt(0);
+    end
+    clear_status();
+  endtask
+
+  task automatic test_core_reset();
+    int bound;
+    logic [31:0] status;
+    no_stalls();
+
+    // during the weight phase
+    load_case("small");
+    write_layer_of("small");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    bound = 0;
+    while (wgt_index < wgt_total / 2 && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (wgt_index < wgt_total / 2) fatal("core_reset: weights not accepted");
+    $display("core reset during weights at beat %0d of %0d", wgt_index, wgt_total);
+    core_reset_assert();
+    core_reset_checks(1'b1, "backpressure");
+
+    // during compute with activation beats in flight
+    write_layer_of("backpressure");
+    start_job(1'b0, 1'b0);
+    bound = 0;
+    while ((wgt_window || out_index < 2) && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (wgt_window || out_index < 2) fatal("core_reset: compute did not start");
+    $display("core reset during compute at activation beat %0d of %0d (s_act_tvalid %0d), output beat %0d", act_index,
+             act_total, s_act_tvalid, out_index);
+    core_reset_assert();
+    core_reset_checks(1'b0, "random_a");
+
+    // during output, with a beat waiting on m_out_tready
+    write_layer_of("random_a");
+    stream_hold[OUT] = 1'b1;
+    start_job(1'b0, 1'b0);
+    bound = 0;
+    while (!m_out_tvalid && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (!m_out_tvalid) fatal("core_reset: no output beat offered");
+    core_wait(10);
+    $display("core reset during output at activation beat %0d of %0d, output beat %0d waiting", act_index, act_total,
+             out_index);
+    core_reset_assert();
+    stream_hold[OUT] = 1'b0;
+    core_reset_checks(1'b0, "small");
+
+    // a 5 ns pulse between cfg_clk edges
+    write_layer_of("small");
+    start_job(1'b0, 1'b0);
+    bound = 0;
+    while (wgt_index < 8 && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    @(posedge cfg_clk);
+    #2.0;
+    core_rst_n = 1'b0;
+    job_active = 1'b0;
+    act_window = 1'b0;
+    wgt_window = 1'b0;
+    #(0.05 * core_period);
+    if (s_act_tready || s_wgt_tready || m_out_tvalid) fail("stream handshake outputs did not fall at the short core reset");
+    arm_out(0);
+    #(5.0 - 0.05 * core_period);
+    core_rst_n = 1'b1;
+    load_case("small");
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    read_status(status);
+    if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after a 5 ns core reset lacks CORE_RESET", status));
+    wait_core_flag_clear();
+    read_status(status);
+    if ((status & BUSY) != 0) fail($sformatf("STATUS 0x%08h: BUSY set after the short core reset", status));
+    clear_status();
+
+    // a core reset at every point of a start's crossing
+    for (int step = 0; step < 24; step++) reset_around_start(8.0 + step, step % 2 == 0 ? 5.0 : 12.0);
+    $display("core reset around a start: %0d refused, %0d run after the reset, %0d abandoned", starts_refused,
+             starts_run, starts_abandoned);
+
+    // a full job afterwards
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    write_layer_of("small");
+    start_job(1'b0, 1'b0);
+    finish_job('0, 1'b0);
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    int bound;
+    no_stalls();
+    load_case("small");
+    write_layer_of("small");
+    clear_status();
+    cfg_write(ADDR_IRQ_ENABLE, START_REFUSED | DONE);
+    start_job(1'b1, 1'b1);
+    cfg_write(ADDR_CONTROL, 32'h1);
+    read_status(status);
+    if ((status & (BUSY | START_REFUSED)) != (BUSY | START_REFUSED))
+      fail($sformatf("STATUS 0x%08h after a start while busy", status));
+    cfg_wait(3);
+    if (!cfg_irq) fail("cfg_irq low with START_REFUSED set and enabled");
+
+    bound = 0;
+    while (out_index < 1 && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (out_index < 1) fatal("cfg_reset: no output beat");
+    stream_hold[OUT] = 1'b1;
+    cfg_reset_assert();
+    cfg_wait(5);
+    cfg_reset_release();
+
+    cfg_check(ADDR_ID, ID_VALUE);
+    for (int i = 0; i < 8; i++) cfg_check(layer_address[i], 0);
+    cfg_check(ADDR_IRQ_ENABLE, 0);
+    read_status(status);
+    expect_equal("STATUS after cfg reset", status, 0);
+    if (cfg_irq) fail("cfg_irq high after cfg reset");
+
+    stream_hold[OUT] = 1'b0;
+    wait_streams();
+    port_cycles = out_done_cycle - start_cycle;
+    bound = 0;
+    do begin
+      read_status(status);
+      bound++;
+    end while ((status & DONE) == 0 && bound < 50);
+    if ((status & DONE) == 0) fail("DONE of the job that ran through the cfg reset never appeared");
+    expect_equal("error bits of the job that ran through the cfg reset", status & ERROR_BITS, job_words[12]);
+    cfg_read(ADDR_MATCHED_MACS, value);
+    expect_equal("MATCHED_MACS of the job that ran through the cfg reset", value, job_words[13]);
+    $display("job %s across cfg reset: %s", case_name, errors == job_errors ? "pass" : "fail");
+    clear_status();
+
+    run_case("small", 1'b0);
+  endtask
+
+  // layer fields: kernel, stride, width, chunks, rows
+  task automatic try_layer(input int kernel, input int stride, input int in_width, input int in_chunks,
+                           input int out_rows, input bit legal);
+    logic [31:0] status;
+    write_layer(in_width, in_chunks, kernel, stride, out_rows);
+    clear_status();
+    if (legal) begin
+      wgt_window = 1'b1;
+      arm_wgt(1);
+    end
+    cfg_write(ADDR_CONTROL, 32'h1);
+    read_status(status);
+    if (!legal) begin
+      if ((status & (START_REFUSED | CONFIG_ERROR | BUSY)) != (START_REFUSED | CONFIG_ERROR))
+        fail($sformatf("K %0d S %0d IN_WIDTH %0d IN_CHUNKS %0d OUT_ROWS %0d: STATUS 0x%08h, expected a refused start",
+                       kernel, stride, in_width, in_chunks, out_rows, status));
+      return;
+    end
+
+    if ((status & (START_REFUSED | CONFIG_ERROR | BUSY)) != BUSY)
+      fail($sformatf("K %0d S %0d IN_WIDTH %0d IN_CHUNKS %0d OUT_ROWS %0d: STATUS 0x%08h, expected a running job",
+                     kernel, stride, in_width, in_chunks, out_rows, status));
+    core_wait(100);
+    if (wgt_index != 1) fail("legal layer: the first weight beat was not accepted");
+    cfg_write(ADDR_CONTROL, 32'h1);
+    read_status(status);
+    if ((status & (START_REFUSED | CONFIG_ERROR | BUSY)) != (START_REFUSED | BUSY))
+      fail($sformatf("STATUS 0x%08h after a start while busy, expected BUSY and START_REFUSED", status));
+    core_reset_assert();
+    core_wait(20);
+    core_reset_release();
+    wait_core_flag_clear();
+    clear_status();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [15:0] unmapped [16] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0009, 16'h0011,
+                                   16'h002F, 16'h0040, 16'h0044, 16'h0050, 16'h0104, 16'h1010, 16'h8004, 16'hFFFC};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    no_stalls();
+
+    // identification and reset values
+    cfg_read(ADDR_ID, value);
+    expect_equal("ID[31:16]", value[31:16], 32'h5CE0);
+    expect_equal("ID[7:0] (LANES)", value[7:0], LANES);
+    expect_equal("ID", value, ID_VALUE);
+    for (int i = 0; i < 8; i++) cfg_check(layer_address[i], 0);
+    cfg_check(ADDR_IRQ_ENABLE, 0);
+    cfg_check(ADDR_CONTROL, 0);
+    cfg_check(ADDR_CYCLES, 0);
+    cfg_check(ADDR_MATCHED_MACS, 0);
+    cfg_check(ADDR_STALL_CYCLES, 0);
+    cfg_check(ADDR_MAC_CYCLES, 0);
+    read_status(status);
+    expect_equal("STATUS after reset", status, 0);
+
+    // field widths
+    foreach (patterns[p]) begin
+      for (int i = 0; i < 8; i++) cfg_write(layer_address[i], patterns[p] ^ (32'h1 << i));
+      for (int i = 0; i < 8; i++) cfg_check(layer_address[i], (patterns[p] ^ (32'h1 << i)) & layer_mask[i]);
+      cfg_write(ADDR_IRQ_ENABLE, patterns[p]);
+      cfg_check(ADDR_IRQ_ENABLE, patterns[p] & STICKY_BITS);
+    end
+    for (int i = 0; i < 8; i++) cfg_write(layer_address[i], 0);
+    cfg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    cfg_check(ADDR_CONTROL, 0);
+    read_status(status);
+    expect_equal("STATUS after writing CONTROL without START", status, 0);
+
+    // unmapped and misaligned addresses, with a layer that would refuse any start
+    foreach (unmapped[i]) begin
+      cfg_write(unmapped[i], 32'hFFFF_FFFF);
+      cfg_check(unmapped[i], 0);
+    end
+    for (int i = 0; i < 8; i++) cfg_check(layer_address[i], 0);
+    cfg_check(ADDR_IRQ_ENABLE, 0);
+    read_status(status);
+    expect_equal("STATUS after writes to unmapped addresses", status, 0);
+
+    // a weight beat offered while idle waits
+    load_case("small");
+    arm_wgt(wgt_total);
+    core_wait(100);
+    if (wgt_index != 0) fail("weight beat accepted with no job");
+
+    // each legality rule
+    try_layer(0, 1, 8, 1, 1, 1'b0);
+    try_layer(2, 1, 8, 1, 1, 1'b0);
+    try_layer(4, 1, 8, 1, 1, 1'b0);
+    try_layer(6, 1, 8, 1, 1, 1'b0);
+    try_layer(3, 0, 8, 1, 1, 1'b0);
+    try_layer(3, 3, 8, 1, 1, 1'b0);
+    try_layer(3, 1, 8, 0, 1, 1'b0);
+    try_layer(5, 1, 4, 1, 1, 1'b0);
+    try_layer(3, 1, 8, 1, 0, 1'b0);
+    try_layer(3, 1, 33, 2, 1, 1'b0);
+    try_layer(1, 2, 86, 1, 1, 1'b0);
+    try_layer(1, 1, 1, 65, 1, 1'b0);
+    try_layer(3, 1, 3, 8, 1, 1'b0);
+    try_layer(5, 1, 5, 3, 1, 1'b0);
+    try_layer(7, 1, 7, 2, 1, 1'b0);
+
+    // W1C, with CONFIG_ERROR and START_REFUSED set by the last refusal
+    cfg_write(ADDR_STATUS, 32'h0);
+    read_status(status);
+    expect_equal("STATUS after writing 0", status, START_REFUSED | CONFIG_ERROR);
+    cfg_write(ADDR_STATUS, CONFIG_ERROR);
+    read_status(status);
+    expect_equal("STATUS after clearing CONFIG_ERROR", status, START_REFUSED);
+
+    // interrupt
+    cfg_wait(3);
+    if (cfg_irq) fail("cfg_irq high with IRQ_ENABLE clear");
+    cfg_write(ADDR_IRQ_ENABLE, START_REFUSED);
+    cfg_wait(3);
+    if (!cfg_irq) fail("cfg_irq low with START_REFUSED set and enabled");
+    cfg_write(ADDR_IRQ_ENABLE, STICKY_BITS & ~START_REFUSED);
+    cfg_wait(3);
+    if (cfg_irq) fail("cfg_irq high with START_REFUSED set but not enabled");
+    cfg_write(ADDR_IRQ_ENABLE, START_REFUSED);
+    cfg_wait(3);
+    if (!cfg_irq) fail("cfg_irq low with START_REFUSED enabled again");
+    cfg_write(ADDR_STATUS, START_REFUSED);
+    cfg_wait(3);
+    if (cfg_irq) fail("cfg_irq high after START_REFUSED was cleared");
+    read_status(status);
+    expect_equal("STATUS after clearing START_REFUSED", status, 0);
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+
+    // legal limits start a job, which a core reset then abandons
+    try_layer(3, 1, 32, 2, 1, 1'b1);
+    try_layer(1, 2, 85, 1, 1, 1'b1);
+    try_layer(1, 1, 1, 64, 1, 1'b1);
+    try_layer(5, 2, 5, 2, 1, 1'b1);
+    try_layer(7, 1, 7, 1, 1, 1'b1);
+
+    // CORE_RESET is set in every cycle of a core reset, so a clear meets a set
+    core_reset_assert();
+    cfg_wait(4);
+    cfg_write(ADDR_STATUS, CORE_RESET);
+    read_status(status);
+    if ((status & CORE_RESET) == 0) fail("CORE_RESET cleared although the core was still in reset");
+    core_reset_release();
+    wait_core_flag_clear();
+    cfg_write(ADDR_STATUS, CORE_RESET);
+    read_status(status);
+    expect_equal("STATUS after clearing CORE_RESET", status, 0);
+
+    // a start while busy, layer writes during a job, and a weight beat offered early
+    load_case("small");
+    arm_wgt(wgt_total);
+    core_wait(50);
+    if (wgt_index != 0) fail("weight beat accepted before the start");
+    write_layer_of("small");
+    cfg_write(ADDR_IRQ_ENABLE, DONE);
+    start_job(1'b1, 1'b0);
+    cfg_write(ADDR_CONTROL, 32'h1);
+    read_status(status);
+    if ((status & (BUSY | START_REFUSED | CONFIG_ERROR)) != (BUSY | START_REFUSED))
+      fail($sformatf("STATUS 0x%08h after a start while busy", status));
+    write_layer_of("short_m3");
+    while (wgt_window) @(posedge core_clk);
+    load_weights("short_m3");
+    arm_wgt(wgt_total);
+    if (cfg_irq) fail("cfg_irq high before DONE");
+    finish_job(START_REFUSED, 1'b0);
+    cfg_wait(3);
+    if (!cfg_irq) fail("cfg_irq low with DONE set and enabled");
+    if (wgt_index != 0) fail("weight beat of the next job accepted outside its weight phase");
+    clear_status();
+    cfg_wait(3);
+    if (cfg_irq) fail("cfg_irq high after DONE was cleared");
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    check_layer_of("short_m3");
+
+    load_case("short_m3");
+    start_job(1'b1, 1'b0);
+    finish_job('0, 1'b0);
+    clear_status();
+  endtask
+
+  // main
+  initial begin : main
+    string test = "";
+    int seed = 1;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test)) fatal("no +test given");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "random": test_random(seed);
+      "back_to_back": test_back_to_back();
+      "short_pass": test_short_pass();
+      "backpressure": test_backpressure();
+      "weight_overflow": test_weight_overflow();
+      "saturation": begin
+        no_stalls();
+        run_case("saturation", 1'b0);
+      end
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "registers": test_registers();
+      default: fatal($sformatf("unknown test %s", test));
+    endcase
+    core_wait(20);
+    if (errors != 0) $display("BENCH FAIL (%0d errors)", errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
