@@ -240,9 +240,16 @@ module sce_lane #(
         end
     end
 
+    // An empty slot gathers a zero weight, so its product is zero and the
+    // accumulator adds both products without a valid mux on its critical path.
+    // Reset loads the zeros too, because these registers start unknown.
+    logic gather_enable;
+
+    assign gather_enable = index_valid[0] | gather_valid[0] | ~rst_n;
+
     sce_clock_gate u_gather_gate (
         .clk         (clk),
-        .enable      (index_valid[0]),
+        .enable      (gather_enable),
         .test_enable (test_enable),
         .gated_clk   (gather_gated_clk)
     );
@@ -250,7 +257,7 @@ module sce_lane #(
     always_ff @(posedge gather_gated_clk) begin
         for (int k = 0; k < 2; k++) begin
             act_byte[k] <= act_values[8*act_index[k] +: 8];
-            weight_byte[k] <= current_values[8*weight_index[k] +: 8];
+            weight_byte[k] <= (index_valid[k] & rst_n) ? current_values[8*weight_index[k] +: 8] : 8'd0;
         end
     end
 
@@ -270,16 +277,20 @@ module sce_lane #(
         end
     end
 
+    logic product_enable;
+
+    assign product_enable = gather_valid[0] | product_valid[0] | ~rst_n;
+
     sce_clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (gather_valid[0]),
+        .enable      (product_enable),
         .test_enable (test_enable),
         .gated_clk   (product_gated_clk)
     );
 
     always_ff @(posedge product_gated_clk) begin
         for (int k = 0; k < 2; k++) begin
-            product[k] <= $signed(act_byte[k]) * $signed(weight_byte[k]);
+            product[k] <= rst_n ? $signed(act_byte[k]) * $signed(weight_byte[k]) : 16'sd0;
         end
     end
 
@@ -292,8 +303,8 @@ module sce_lane #(
     logic               overflow;
     logic signed [23:0] clipped;
 
-    assign addend[0] = product_valid[0] ? {{9{product[0][15]}}, product[0]} : 25'sd0;
-    assign addend[1] = product_valid[1] ? {{9{product[1][15]}}, product[1]} : 25'sd0;
+    assign addend[0] = {{9{product[0][15]}}, product[0]};
+    assign addend[1] = {{9{product[1][15]}}, product[1]};
     assign sum = acc + addend[0] + addend[1];
     assign overflow = sum[24] != sum[23];
     assign clipped = overflow ? {sum[24], {23{~sum[24]}}} : sum[23:0];

@@ -43,6 +43,7 @@ module sce_requant #(
     logic               select_last;
     logic [3:0]         select_slot;
     logic signed [23:0] select_value;
+    logic [15:0]        select_scale;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -64,6 +65,7 @@ module sce_requant #(
     always_ff @(posedge select_gated_clk) begin
         select_slot <= slot;
         select_value <= holds[24*slot +: 24];
+        select_scale <= scale;
     end
 
     // partial products, one per scale byte
@@ -76,8 +78,10 @@ module sce_requant #(
     logic signed [31:0] partial_low;
     logic signed [31:0] partial_high;
 
-    assign scale_low = {1'b0, scale[7:0]};
-    assign scale_high = {1'b0, scale[15:8]};
+    // the scale is staged beside the value, so the multiplier starts from a
+    // local register rather than the control copy across the die
+    assign scale_low = {1'b0, select_scale[7:0]};
+    assign scale_high = {1'b0, select_scale[15:8]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
