@@ -487,6 +487,7 @@ module sce_tb;
 
   // control port
   int cfg_waited = 0;
+  int cfg_sampled_cycle = 0;
 
   // raises the request at once, so the caller must be just past a cfg_clk edge
   task automatic cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -498,6 +499,7 @@ module sce_tb;
     cfg_waited = 0;
     do begin
       @(posedge cfg_clk);
+      if (cfg_waited == 0) cfg_sampled_cycle = core_cycle;
       cfg_waited++;
       if (cfg_waited > CFG_ACK_LIMIT && !cfg_ack)
         fatal($sformatf("no cfg_ack within %0d cycles for %s of 0x%04h", CFG_ACK_LIMIT, write ? "write" : "read", address));
@@ -647,6 +649,7 @@ module sce_tb;
   int counter_mac_cycles = 0;
   int port_cycles = 0;
   int job_errors = 0;
+  int start_sampled_cycle = 0;
 
   task automatic start_job(input bit arm_act_source, input bit arm_wgt_source);
     job_errors = errors;
@@ -659,6 +662,7 @@ module sce_tb;
     start_cycle = core_cycle;
     job_active = 1'b1;
     cfg_write(ADDR_CONTROL, 32'h1);
+    start_sampled_cycle = cfg_sampled_cycle;
   endtask
 
   task automatic wait_streams();
@@ -733,10 +737,56 @@ module sce_tb;
     return $sformatf("%0.2f", real'(numerator) / real'(denominator));
   endfunction
 
+  // the start reaches the core no earlier than the edge that sampled it, and a read snapshot is taken once the
+  // request has crossed, within one cfg_clk period and three core cycles of the edge that sampled the read
+  task automatic check_running_counters();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] mac_cycles;
+    logic [31:0] macs;
+    int bound;
+    int mac_cycles_sampled;
+    int expected;
+    int polls = 0;
+    while (out_index < 2 && polls < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      polls++;
+    end
+    if (out_index < 2) fatal($sformatf("%s: no output beat to read the running counters at", case_name));
+    cfg_read(ADDR_CYCLES, first);
+    bound = cfg_sampled_cycle - start_sampled_cycle + int'(cfg_period / core_period) + 3;
+    if (first == 0 || first > bound)
+      fail($sformatf("%s: CYCLES read during the job is %0d, expected 1 to %0d", case_name, first, bound));
+
+    // every lane has 8 matches in every step of this case, so 2*LANES products leave the multipliers in each
+    // cycle, and two snapshots that cross alike differ by that rate times the cycles between their reads
+    if (job_words[13] != 2 * LANES * job_words[15]) fatal($sformatf("%s does not run every lane at full rate", case_name));
+    cfg_read(ADDR_MAC_CYCLES, mac_cycles);
+    mac_cycles_sampled = cfg_sampled_cycle;
+    cfg_read(ADDR_MATCHED_MACS, macs);
+    expected = 2 * LANES * (int'(mac_cycles) + cfg_sampled_cycle - mac_cycles_sampled);
+    if (mac_cycles == 0 || int'(macs) > expected + 2 * LANES * 3 || int'(macs) < expected - 2 * LANES * 3)
+      fail($sformatf("%s: MATCHED_MACS read during the job is %0d, expected %0d from MAC_CYCLES %0d read %0d cycles before",
+                     case_name, macs, expected, mac_cycles, cfg_sampled_cycle - mac_cycles_sampled));
+
+    core_wait(500);
+    cfg_read(ADDR_CYCLES, second);
+    if (second <= first) fail($sformatf("%s: CYCLES read later in the job is %0d, not above %0d", case_name, second, first));
+    if (out_index >= out_count) fail($sformatf("%s: job ended before its running counters were read", case_name));
+    $display("%s while running: CYCLES %0d (at most %0d) and %0d, MATCHED_MACS %0d (%0d expected)", case_name, first,
+             bound, second, macs, expected);
+  endtask
+
   // runs
   task automatic test_workload();
     no_stalls();
-    run_case("workload", 1'b1);
+    load_case("workload");
+    write_layer_of("workload");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    check_running_counters();
+    finish_job('0, 1'b1);
+    clear_status();
     if (counter_mac_cycles == 0) fail("workload: no MAC cycles to rate");
     $display("FIGURE matched_macs_per_cycle %s", two_decimals(counter_macs, counter_mac_cycles));
     $display("FIGURE cycles %0d", counter_cycles);
@@ -808,6 +858,38 @@ module sce_tb;
     // starts swept across the arrival of the previous job's done
     for (int delay = 0; delay < 6; delay++) start_near_done(delay);
     $display("start near a done: %0d refused while busy, %0d accepted", near_refused, near_accepted);
+
+    clear_done_on_irq();
+  endtask
+
+  // DONE is set once per job, so a clear sampled at the edge after the interrupt rises must hold
+  task automatic clear_done_on_irq();
+    logic [31:0] status;
+    logic [31:0] ignored;
+    int bound;
+    load_case("short_m5");
+    write_layer_of("short_m5");
+    clear_status();
+    cfg_write(ADDR_IRQ_ENABLE, DONE);
+    start_job(1'b1, 1'b1);
+    wait_streams();
+    bound = 0;
+    while (!cfg_irq && bound < 2000) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (!cfg_irq) fatal("no DONE interrupt after the last output beat of short_m5");
+    #(core_drive);
+    cfg_transfer(1'b1, ADDR_STATUS, DONE, ignored);
+    read_status(status);
+    expect_equal("STATUS after clearing DONE as its interrupt rose", status & (BUSY | DONE), 0);
+    cfg_wait(4);
+    if (cfg_irq) fail("cfg_irq high after DONE was cleared as the interrupt rose");
+    read_status(status);
+    expect_equal("STATUS a few cycles after clearing DONE", status & (BUSY | DONE | ERROR_BITS), 0);
+    cfg_check(ADDR_MATCHED_MACS, job_words[13]);
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    $display("job %s with DONE cleared on its interrupt: %s", case_name, errors == job_errors ? "pass" : "fail");
   endtask
 
   int near_refused = 0;
@@ -1219,6 +1301,50 @@ module sce_tb;
     cfg_read(ADDR_MATCHED_MACS, value);
     expect_equal("MATCHED_MACS of the job that ran through the cfg reset", value, job_words[13]);
     $display("job %s across cfg reset: %s", case_name, errors == job_errors ? "pass" : "fail");
+    clear_status();
+
+    // a start written after the cfg reset waits for the job that ran through it
+    write_layer_of("small");
+    start_job(1'b1, 1'b1);
+    bound = 0;
+    while (out_index < 1 && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (out_index < 1) fatal("cfg_reset: no output beat before the second cfg reset");
+    stream_hold[OUT] = 1'b1;
+    cfg_reset_assert();
+    cfg_wait(5);
+    cfg_reset_release();
+    write_layer_of("small");
+    cfg_write(ADDR_CONTROL, 32'h1);
+    read_status(status);
+    expect_equal("STATUS after a start behind the job that ran through the cfg reset", status, BUSY);
+
+    stream_hold[OUT] = 1'b0;
+    wait_streams();
+    $display("first job %s across cfg reset: outputs %s", case_name, errors == job_errors ? "pass" : "fail");
+    job_errors = errors;
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    arm_out(out_total);
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    last_transfer_cycle = core_cycle;
+    start_cycle = core_cycle;
+    job_active = 1'b1;
+    bound = 0;
+    do begin
+      read_status(status);
+      bound++;
+    end while ((status & DONE) == 0 && bound < 50);
+    if ((status & DONE) == 0) fail("DONE of the first job never appeared with a start waiting behind it");
+    expect_equal("STATUS at the DONE of the first job, with the second started", status & (BUSY | DONE | ERROR_BITS),
+                 BUSY | DONE);
+    cfg_write(ADDR_STATUS, DONE);
+    read_status(status);
+    expect_equal("STATUS after clearing the DONE of the first job", status & (BUSY | DONE), BUSY);
+    finish_job('0, 1'b0);
     clear_status();
 
     run_case("small", 1'b0);
