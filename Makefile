@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases bench mutants coverage xcheck early signoff lock clean
+.PHONY: all test model cases cases-check bench mutants coverage xcheck xcheck-bad early early-ci check-floorplan-ci signoff lock clean
 
 all: test
 
@@ -35,9 +35,32 @@ coverage:
 xcheck:
 	bash scripts/xcheck.sh
 
-# placed database against the constraints and taps
+# the four-state check must reject a copy of the RTL with a reset removed
+xcheck-bad:
+	rm -rf $(BUILD)/xcheck-bad
+	mkdir -p $(BUILD)/xcheck-bad/rtl
+	cp rtl/*.sv $(BUILD)/xcheck-bad/rtl/
+	sed -i '0,/if (!cfg_rst_n)/s//if (1'"'"'b0)/' $(BUILD)/xcheck-bad/rtl/sce_cfg.sv
+	if bash scripts/xcheck.sh --rtl $(BUILD)/xcheck-bad/rtl --out $(BUILD)/xcheck-bad/out; then \
+		echo "xcheck-bad: the check passed an RTL without the cfg reset"; exit 1; \
+	else \
+		echo "xcheck-bad: the check failed as expected"; \
+	fi
+
+# placed databases against the constraints and taps, and the floorplan rules
+CI_PLACED_ODB := $(BUILD)/flow/results/asap7/sce/ci/3_3_place_gp.odb
+PLACED_ODB := $(BUILD)/flow/results/asap7/sce/base/3_place.odb
+
 early: flow-place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+early-ci:
+	test -f $(CI_PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early-ci
+
+check-floorplan-ci:
+	test -f $(CI_PLACED_ODB)
+	bash scripts/check_floorplan.sh $(CI_PLACED_ODB) flow/config.mk
 
 # the project's checks, as run by CI on every landing
 test:

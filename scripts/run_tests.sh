@@ -31,7 +31,7 @@ run xcheck make xcheck
 run xcheck-bad make xcheck-bad
 run flow-ci make flow-ci
 run early make early-ci
-run floorplan make check-floorplan
+run floorplan make check-floorplan-ci
 run floorplan-bad make check-floorplan-bad
 
 [ -z "$failures" ] || echo "failed:$failures"
