@@ -58,9 +58,17 @@ early-ci:
 	test -f $(CI_PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early-ci
 
+CI_LEGAL_ODB := $(BUILD)/flow/results/asap7/sce/ci/3_ci_legal.odb
+
 check-floorplan-ci:
 	test -f $(CI_PLACED_ODB)
-	bash scripts/check_floorplan.sh $(CI_PLACED_ODB) flow/config.mk
+	rm -f $(CI_LEGAL_ODB)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(CURDIR)/$(BUILD)/flow FLOW_VARIANT=ci NUM_CORES=$${NUM_CORES:-4} \
+		run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize > $(BUILD)/ci_legalize.log 2>&1 \
+		|| { tail -20 $(BUILD)/ci_legalize.log; exit 1; }
+	grep -q '^LEGALIZED' $(BUILD)/ci_legalize.log
+	bash scripts/check_floorplan.sh $(CI_LEGAL_ODB) flow/config.mk
 
 # the project's checks, as run by CI on every landing
 test:

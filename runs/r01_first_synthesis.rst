@@ -25,32 +25,39 @@ Choice of LANES
 ---------------
 
 The sizing rule takes the lane count among 8, 9 and 10 that brings the cell
-count nearest to 48,000. Each further lane adds a lane datapath (about 4,700
-mapped cells in the unit trial of ``sce_lane``), a weight value macro and
+count nearest to 48,000. Each further lane adds a lane datapath (about 5,050
+cells in the hierarchical count below), a weight value macro and
 wider fetch and packer paths, so 9 and 10 lanes move the count further from
 48,000. ``LANES`` therefore stays at 8. The planned unit sizes in the
-specification are estimates, and the measured sizes of the lane and the
-requantizer are the main departures.
+specification are estimates.
 
-====================  ==============  ==========================================
-Unit                  Planned cells   Unit trial (ASAP7 mapping, LVT first)
-====================  ==============  ==========================================
-``sce_lane``          3,600           4,675
-``sce_requant``       1,600           3,825
-``sce_fetch``         5,000           5,054 (RVT only, macros out)
-``sce_sequencer``     2,000           2,257 (RVT only)
-``sce_act_unpack``    1,800           2,787
-``sce_wgt_unpack``    1,000           2,709
-``sce_out_pack``      3,000           2,553
-``sce_cfg``           2,000           about 1,630
-====================  ==============  ==========================================
+The count by unit comes from a second, hierarchical synthesis that keeps
+every module (``make flow-cells``, RTL of commit f3609e6, which differs from
+f2f7330 only inside the lane and the requantizer). Hierarchical synthesis
+optimizes less across module boundaries, so its total is 8% above the flat
+netlist's.
 
-The unit trials were single-module mappings made while the units were
-written, so their sum (about 62,000 with eight lanes and two requantizers) is
-an estimate. Only the flat count above is a measured figure of the whole
-block. The requantizer is large because its 24 x 16 product is exact, and the
-unpackers because every enabled register bit keeps a hold multiplexer where
-no clock gate is used.
+.. code-block:: text
+
+   unit                   instances  estimate  measured   ratio
+   lanes                          8     28800     40386    1.40
+   fetch                          1      5000      7377    1.48
+   sequencer                      1      2000      3121    1.56
+   activation unpacker            1      1800      3286    1.83
+   weight unpacker                1      1000      2885    2.88
+   requantizers                   2      3200      7341    2.29
+   output packer                  1      3000      3039    1.01
+   control                        1      2000      2140    1.07
+   wrappers                     138       400       186    0.47
+   top level                      1         0        24       -
+   total                                47200     69785    1.48
+   flat synthesis, standard cells: 64364
+
+A lane is about 5,050 cells against 3,600 planned: two 32:1 byte gathers, two
+32:1 index selects and two multipliers. The requantizer's 24 x 16 product is
+exact, and the unpackers keep a hold multiplexer on every enabled register
+bit where no clock gate is used. No logic was added or removed to move the
+count.
 
 SLVT instances are 7,536 of 63,877 (11.8%), against the specification's limit
 of 32%.
