@@ -1,6 +1,3 @@
-# Landing checks on the globally placed block. Every rule prints one line,
-# PASS or FAIL, and the session ends with CHECKS DONE only if all rules ran.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb

@@ -69,7 +69,7 @@ flow-global-place: flow-floorplan
 flow-place: flow-global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(REPAIR_DONT_USE),$(NUM_CORES))
 	$(call flow_stage,place_report,$(FLOW_STAMPS)/place $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/place/report.tcl,3_place.odb,run RUN_SCRIPT=$(FLOW_DIR)/place/report.tcl RUN_LOG_NAME_STEM=3_6_report,$(REPAIR_DONT_USE),$(NUM_CORES))
-	@QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -no_init" RUN_SCRIPT=$(FLOW_DIR)/place/picture.tcl RUN_LOG_NAME_STEM=3_7_picture > /dev/null 2>&1 \
+	@QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -no_init -threads $(NUM_CORES)" RUN_SCRIPT=$(FLOW_DIR)/place/picture.tcl RUN_LOG_NAME_STEM=3_7_picture > /dev/null 2>&1 \
 		&& echo "flow: placement picture in $(FLOW_REPORTS)/3_place.png" \
 		|| { echo "flow: the placement picture failed, see $(FLOW_LOGS)/3_7_picture.log"; exit 1; }
 

@@ -28,8 +28,9 @@ SLVT share              5.8%         7.2%
 
 The worst paths are now the fetch's issue decision (+7.5 ps), the requantizer
 partial products from the staged scale (+31.6 ps) and the sequencer's 32-bit
-counters (+32.8 ps). The hold figure is at placement with ideal clocks and
-says nothing yet about hold after the tree.
+counters (+32.8 ps). The weight stream's port path, which the review asked to
+watch, has +38.4 ps (``s_wgt_tvalid`` to ``u_wgt_unpack.fill[1]``). The hold
+figure is at placement with ideal clocks and says nothing yet about hold after the tree.
 
 .. image:: img/r03_place.png
    :width: 600

@@ -20,7 +20,7 @@ fi
 log=$(mktemp)
 SCE_CHECK_DESIGN=$design SCE_CHECK_SETTINGS=$settings \
 SCE_CHECK_LEFS="$kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_L_1x_220121a.lef $kit/asap7sc7p5t_28_R_1x_220121a.lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeram_256x64.lef $kit/fakeram7_256x32.lef $kit/fakeram_256x128.lef" \
-    timeout 900 openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl" > "$log" 2>&1
+    timeout 900 openroad -no_init -no_splash -threads 4 -exit "$root/scripts/check_floorplan.tcl" > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|NOT CHECKED) |^utilization:|^scan flip-flops:' "$log"
 if ! grep -q '^CHECKS DONE' "$log"; then

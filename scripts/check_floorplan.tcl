@@ -1,7 +1,3 @@
-# Floorplan and scan rules of the SCE block, judged on a placed database and the
-# flow's settings. Run by scripts/check_floorplan.sh. Prints one line per rule
-# and exits with 1 if any rule fails or cannot be judged.
-
 set failures 0
 
 proc rule {name problems {skipped ""}} {

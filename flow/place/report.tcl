@@ -1,6 +1,5 @@
-# Placed timing at the slow corner, read as sign-off reads the functional mode:
-# the flow's own settings are dropped and the constraints are read afresh, so
-# scan_en and test_mode are held low here.
+# The constraints are read afresh without the flow's SCE_SCAN_FREE, so the
+# placed timing is the functional mode as sign-off reads it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
