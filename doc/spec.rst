@@ -239,13 +239,15 @@ population count of its match mask. Cycles are counted from the read.
 Cycle  Stage
 =====  ==================================================================
 0      Address and enable registers drive all mask and value macros
-1      Macro outputs are captured in registers next to the macros
-2      Match masks (a per-lane AND), match count tests (any lane with at
-       least 3, 5 or 7), the step interval, prefix counts of the activation
-       mask, and the broadcast register stage toward the lanes
-3      The chunk lands in the next-chunk registers. Each lane computes the
-       prefix counts of its weight mask here. The activation prefix counts
-       and values are held once for all lanes.
+1      Macro outputs are captured in registers next to the macros, and
+       each weight chunk is marked if it holds at least 7 or exactly 8
+       values
+2      Match masks (a per-lane AND), the test whether any lane has at least
+       7 matches, the step interval, the byte sums of the activation mask's
+       prefix counts, and the broadcast register stage toward the lanes
+3      The chunk lands in the next-chunk registers: the lanes' match masks,
+       weight masks and weight values, and the activation prefix counts and
+       values, held once for all lanes
 4      The match mask moves from next to current at the end of this cycle,
        the step boundary B
 5      Pick-and-clear finds and clears the two lowest set match bits (a
@@ -261,7 +263,14 @@ Cycle  Stage
 Mask read to first multiply is exactly 8 cycles. The current registers are
 staged (mask at B, prefix counts at B + 1, values at B + 2) because the index
 and gather stages of a step's last pairs run after the next step's mask has
-become current.
+become current. Each lane forms the prefix counts of its weight mask on the
+way into its current register at B + 1.
+
+A weight chunk holds at most 8 values, so a lane can have 7 or more matches
+only when its weight chunk holds at least 7 values and at most one of its
+weight bits lacks an activation bit. The cycle-2 test uses that form, because
+a full population count of eight match masks does not fit the cycle together
+with the launch decision.
 
 Step interval
 ~~~~~~~~~~~~~
