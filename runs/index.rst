@@ -12,4 +12,5 @@ Run    Commit   Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DR
 r01    f2f7330  synthesis         n/r        n/r         n/r        n/r       n/r    ~7,900     63,877  r01_first_synthesis.rst
 r02    f2f7330  detailed place    -59.9      -1750.5     17.5       n/r       n/r    8,968.7    72,298  r02_trial_placement.rst
 r03    f3609e6  detailed place    +7.5       0.0         17.5       n/r       n/r    8,905.7    71,295  r03_rtl_timing_fixes.rst
+r04    378e403  detailed place    +27.9      0.0         17.5       n/r       n/r    8,905.7    71,295  r04_committed_placement.rst
 =====  =======  ================  =========  ==========  =========  ========  =====  =========  ======  ==========================

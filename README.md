@@ -4,25 +4,27 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 **The block is not signed off.** The design has been placed, not yet routed: clock tree, routing, GDS and the full sign-off run come with the first full pass.
 
-![Placed block (r03)](runs/img/r03_place.png)
+![Placed block (r04)](runs/img/r04_place.png)
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Matched MACs a cycle, workload | at least 15.5 | 16.00 (3-cycle steps: 16.00) | bench test=workload, 4a82be8 |
-| Setup at SS, func, 1000 ps | slack >= 0 after routing | +7.5 ps at placement (estimate, placement parasitics) | r03, f3609e6 |
+| Setup at SS, func, 1000 ps | slack >= 0 after routing | +27.9 ps, TNS 0, at placement (estimate, placement parasitics) | r04, 378e403 |
 | Hold at SS and FF | slack >= 0 | not run yet (no clock tree) | due: first full pass |
-| Standard cells | about 48,000 planned | 63,877 at synthesis, 71,295 placed | r01 f2f7330, r03 f3609e6 |
-| SLVT share | at most 32% | 7.2% of placed cells | r03, f3609e6 |
-| Starting utilization | 54% | 54.3% at the floorplan, 55.1% placed | r03, f3609e6 |
-| Outline | 1.5:1 rectangle | core 242.568 x 160.920 um (1.51:1) | r03, f3609e6 |
-| Keep-out | south-east, 20% x 30%, M6 and M7 only | placement and routing blockages, rule script | r04 |
+| Standard cells | about 48,000 planned | 63,877 at synthesis, 71,295 placed (8,800 of them scan-input ties) | r01 f2f7330, r04 378e403 |
+| SLVT share | at most 32% | 7.2% of placed cells | r04, 378e403 |
+| Starting utilization | 54% | 54.3% at the floorplan, 55.1% placed | r04, 378e403 |
+| Outline | 1.5:1 rectangle | core 242.946 x 160.920 um (1.51:1), die 247.266 x 165.240 um | r04, 378e403 |
+| Keep-out | south-east, 20% x 30%, M6 and M7 only | placement and routing blockages; rule script passes | r04, 378e403 |
 | Static IR drop | at most 3% a rail | not run yet | due: first full pass |
 | Layer RC, path correlation, stage margins | 5%, 5% median and 10% p95, 60/40/25 ps | not run yet | due: first full pass |
-| Scan | 16 chains | flip-flops swapped to scan cells, chains not yet stitched | r03 |
+| Scan | 16 chains | 8,814 flip-flops swapped to scan cells, chains not yet stitched | r04, 378e403 |
 
 Figures marked as placement figures use placement parasitics and the fakeram timing views, which are typical-only, so they are estimates.
+
+CI (`.ci/run`) was rehearsed on a clean clone of commit e624362 with an empty HOME: 9 passed, 0 failed, in about 16 minutes on 8 threads (flow through global placement 613 s, the bench and mutants 203 s, the early sign-off run 116 s).
 
 ## Closed and open
 
@@ -33,6 +35,12 @@ Open items and known weaknesses:
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification's unit cell counts are the plan's estimates. The measured block is 33% larger (r01).
+- Not yet written or run: scan stitching and the scan shift simulation, the clock tree and the hook that reads the constraints again after it, hold repair, routing, GDS, the hand-off views, IR drop, coverage and the full `signoff` run.
+- The power grid is untested for drop. M6 and M8 both run horizontally, so the mesh steps from M8 to M5, and the via cut pitches come from the tool notes, not from a DRC run.
+- The fetch's cycle-2 launch decision is the worst placed path (+27.9 ps, r04) and the first risk once the clock tree adds skew. The sequencer's 32-bit counters map to a 20-level chain (+32.8 ps).
+- The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases.
+- The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
+- The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
 
 ## The project's own checks
 
