@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants coverage xcheck xcheck-bad early early-ci check-floorplan-ci signoff lock clean
+.PHONY: all test model cases cases-check bench mutants coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad signoff lock clean
 
 all: test
 
@@ -69,6 +69,16 @@ check-floorplan-ci:
 		|| { tail -20 $(BUILD)/ci_legalize.log; exit 1; }
 	grep -q '^LEGALIZED' $(BUILD)/ci_legalize.log
 	bash scripts/check_floorplan.sh $(CI_LEGAL_ODB) flow/config.mk
+
+# scan shift through every chain of a netlist, and its rejection of broken chains
+SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/sce/base/6_final.v
+SCAN_REPORT ?= $(BUILD)/flow/reports/asap7/sce/base/scan_chains.rpt
+
+scan-shift:
+	bash scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT)
+
+scan-shift-bad:
+	bash scripts/scan_shift.sh --bad $(SCAN_NETLIST) $(SCAN_REPORT)
 
 # the project's checks, as run by CI on every landing
 test:

@@ -18,9 +18,11 @@ SCE_RTL_FILES ?= $(addprefix $(SCE_ROOT)/,$(shell python3 -c 'import json; print
 
 # The platform sets MAKE_TRACKS and DONT_USE_CELLS unconditionally, so both
 # are given on the command line.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) SCE_RTL_FILES="$(SCE_RTL_FILES)" \
 	MAKE_TRACKS=$(FLOW_DIR)/tech/tracks.tcl
+ORFS = $(call ORFS_WITH,$(FLOW_DIR)/config.mk)
+ORFS_BACKEND = $(call ORFS_WITH,$(FLOW_DIR)/backend.mk)
 
 # stage inputs, by content
 # Synthesis depends on the settings above the floorplan section of config.mk only.
@@ -29,11 +31,16 @@ SYNTH_INPUTS = $(FLOW_STAMPS)/yosys $(FLOW_DIR)/sdc/sce_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/config.mk $(wildcard $(FLOW_DIR)/floorplan/*.tcl $(FLOW_DIR)/tech/*.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/place/connect.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(FLOW_DIR)/place/connect.tcl $(FLOW_DIR)/place/repair.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/backend.mk $(wildcard $(FLOW_DIR)/cts/*.tcl) $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/sdc/sce_flow_scan.sdc
+GRT_INPUTS = $(FLOW_STAMPS)/cts $(wildcard $(FLOW_DIR)/route/*.tcl)
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+FINAL_INPUTS = $(FLOW_STAMPS)/route $(wildcard $(FLOW_DIR)/final/*.tcl)
 
 # The ORFS rules compare file dates, and build/ may come back from an earlier
 # session, so each stage is redone from the one before whenever the digest of
 # its inputs differs from the stamp left by its last good run.
-# arguments: stage, inputs, result, ORFS targets, dont-use cells, threads
+# arguments: stage, inputs, result, ORFS targets, dont-use cells, threads, and
+# the ORFS command when it is not the one for the stages up to placement
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@digest=$$(sha256sum $(2)) || exit 1; \
@@ -43,13 +50,23 @@ define flow_stage
 	else \
 		rm -f $(FLOW_STAMPS)/$(1); \
 		start=$$(date +%s); \
-		$(ORFS) NUM_CORES=$(6) DONT_USE_CELLS="$(5)" $(4) || exit 1; \
+		$(or $(7),$(ORFS)) NUM_CORES=$(6) DONT_USE_CELLS="$(5)" $(4) || exit 1; \
 		echo "$$digest" > $(FLOW_STAMPS)/$(1); \
 		echo "flow: $(1) took $$(( $$(date +%s) - start )) s on $(6) threads"; \
 	fi
 endef
 
-.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
+# timing and size report, and the layout picture, of a stage's database
+# arguments: database stem, stage, ORFS command
+define flow_report
+	$(call flow_stage,report_$(1),$(FLOW_STAMPS)/$(2) $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/report/report.tcl,$(1).odb,run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=$(1)_report,$(HOLD_DONT_USE),$(NUM_CORES),SCE_REPORT_STAGE=$(1) $(3))
+	@SCE_PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(3) run OPENROAD_CMD="openroad -gui -no_init -threads $(NUM_CORES)" \
+		RUN_SCRIPT=$(FLOW_DIR)/report/picture.tcl RUN_LOG_NAME_STEM=$(1)_picture > /dev/null 2>&1 \
+		&& echo "flow: $(1) picture in $(FLOW_REPORTS)/$(1).png" \
+		|| { echo "flow: the $(1) picture failed, see $(FLOW_LOGS)/$(1)_picture.log"; exit 1; }
+endef
+
+.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
 
 flow-yosys:
 	@mkdir -p $(FLOW_STAMPS)
@@ -68,10 +85,23 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(REPAIR_DONT_USE),$(NUM_CORES))
-	$(call flow_stage,place_report,$(FLOW_STAMPS)/place $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/place/report.tcl,3_place.odb,run RUN_SCRIPT=$(FLOW_DIR)/place/report.tcl RUN_LOG_NAME_STEM=3_6_report,$(REPAIR_DONT_USE),$(NUM_CORES))
-	@QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -no_init -threads $(NUM_CORES)" RUN_SCRIPT=$(FLOW_DIR)/place/picture.tcl RUN_LOG_NAME_STEM=3_7_picture > /dev/null 2>&1 \
-		&& echo "flow: placement picture in $(FLOW_REPORTS)/3_place.png" \
-		|| { echo "flow: the placement picture failed, see $(FLOW_LOGS)/3_7_picture.log"; exit 1; }
+	$(call flow_report,3_place,place,$(ORFS))
+
+# clock tree, with scan stitching ahead of it, then routing and the final views
+flow-cts: flow-place
+	$(call flow_stage,cts,$(CTS_INPUTS),4_cts.odb,do-4_1_cts do-4_cts,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
+	$(call flow_report,4_cts,cts,$(ORFS_BACKEND))
+
+flow-grt: flow-cts
+	$(call flow_stage,grt,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
+	$(call flow_report,5_1_grt,grt,$(ORFS_BACKEND))
+
+flow-route: flow-grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),5_2_route.odb,do-5_2_route,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
+
+flow-final: flow-route
+	$(call flow_stage,final,$(FINAL_INPUTS),6_final.gds,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
+	$(call flow_report,6_final,final,$(ORFS_BACKEND))
 
 # cell count by unit, from a second synthesis that keeps every module
 flow-cells:

@@ -32,3 +32,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched after the floorplan; functional mode holds the scan enable and test mode low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.done_ack", "u_cfg.done_request", "u_cfg.error_level", "u_cfg.read_ack", "u_cfg.read_request", "u_cfg.start_ack", "u_cfg.start_request"]
+reason = "four-phase handshakes of the start, done and counter read, and the core's sticky error levels, each through a two-stage sce_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the cfg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_cfg.u_core_reset_flag.stage1", "u_cfg.u_core_reset_flag.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core_clk reset synchronizer, and sets the core-reset flag in the cfg_clk domain, which is released through its own two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.in_width", "u_cfg.in_chunks", "u_cfg.kernel", "u_cfg.stride", "u_cfg.out_rows", "u_cfg.scale", "u_cfg.shift", "u_cfg.threshold"]
+to = ["u_cfg.core_in_width", "u_cfg.core_in_chunks", "u_cfg.core_kernel", "u_cfg.core_stride", "u_cfg.core_out_rows", "u_cfg.core_scale", "u_cfg.core_shift", "u_cfg.core_threshold"]
+reason = "the layer registers are held while the start request is up, and the core copies them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.snapshot_cycles", "u_cfg.snapshot_mac_cycles", "u_cfg.snapshot_macs", "u_cfg.snapshot_stalls"]
+to = ["u_cfg.cfg_rdata"]
+reason = "the counter snapshot is captured on the synchronized read request and held until the control side has taken it on the synchronized acknowledge"

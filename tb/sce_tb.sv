@@ -1160,6 +1160,42 @@ module sce_tb;
     clear_status();
   endtask
 
+  // with test_mode high the reset pins act without the synchronizers, so the core reset flag clears in the first
+  // cfg_clk cycle after the pin rises, and a cfg_rst_n pulse that spans no cfg_clk edge resets nothing
+  task automatic resets_in_test_mode();
+    logic [31:0] status;
+    test_mode = 1'b1;
+    cfg_wait(2);
+
+    // core reset flag
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    core_rst_n = 1'b0;
+    read_status(status);
+    if ((status & (CORE_IN_RESET | CORE_RESET)) != (CORE_IN_RESET | CORE_RESET))
+      fail($sformatf("STATUS 0x%08h during core reset in test mode lacks CORE_IN_RESET and CORE_RESET", status));
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    core_rst_n = 1'b1;
+    cfg_transfer(1'b0, ADDR_STATUS, '0, status);
+    expect_equal("STATUS read in the first cfg_clk cycle after a core reset in test mode", status, CORE_RESET);
+    clear_status();
+
+    // cfg reset between edges
+    cfg_write(ADDR_SCALE, 32'h1234);
+    @(posedge cfg_clk);
+    #(0.2 * cfg_period);
+    cfg_rst_n = 1'b0;
+    #(0.4 * cfg_period);
+    cfg_rst_n = 1'b1;
+    cfg_check(ADDR_SCALE, 32'h1234);
+    read_status(status);
+    expect_equal("STATUS after a cfg_rst_n pulse between edges in test mode", status, 0);
+    cfg_wait(2);
+    test_mode = 1'b0;
+    cfg_wait(2);
+  endtask
+
   task automatic test_core_reset();
     int bound;
     logic [31:0] status;
@@ -1244,6 +1280,8 @@ module sce_tb;
     for (int step = 0; step < 24; step++) reset_around_start(8.0 + step, step % 2 == 0 ? 5.0 : 12.0);
     $display("core reset around a start: %0d refused, %0d run after the reset, %0d abandoned", starts_refused,
              starts_run, starts_abandoned);
+
+    resets_in_test_mode();
 
     // a full job afterwards
     arm_act(act_total);

@@ -1,0 +1,29 @@
+# Settings from the clock tree onwards. The stages up to placement read
+# config.mk alone, so these change nothing before the tree.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# corners
+# Repair from the tree onwards sees both corners. The fakeram views serve
+# both, with the constraints' 10% derate on them.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+export SCE_FLOW_SCAN_SDC = $(SCE_FLOW_DIR)/sdc/sce_flow_scan.sdc
+export SCE_SCAN_PORT_BUFFER = $(PORT_BUFFER)
+export SCE_SCAN_TIE = $(TIE_LOW)
+export PRE_CTS_TCL = $(SCE_FLOW_DIR)/cts/pre_cts.tcl
+export POST_CTS_TCL = $(SCE_FLOW_DIR)/cts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
+	-buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SCE_FLOW_DIR)/route/pre_grt.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final
+export GDS_ALLOW_EMPTY = fakeram.*
