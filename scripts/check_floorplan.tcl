@@ -395,6 +395,39 @@ proc clock_root {inst} {
     return ""
 }
 
+proc chain_successor {net port depth} {
+    # the next scan flip-flop, or "end" at the chain's port, reached through
+    # buffers, inverters and hold buffers only
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return end
+        }
+    }
+    if {$depth > 16} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                set found [chain_successor [$candidate getNet] $port [expr {$depth + 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
 set tied_inputs 0
 foreach inst $scan_cells {
     set net [[$inst findITerm SI] getNet]
@@ -424,38 +457,22 @@ if {![llength $scan_cells]} {
         set length 0
         set ended 0
         for {set step 0} {$step < 100000} {incr step} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
+            set successor [chain_successor $net "scan_out\[$chain\]" 0]
+            if {$successor eq "end"} {
+                set ended 1
+                break
             }
-            if {$ended} break
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SI"} {
-                    set next [[$inst findITerm QN] getNet]
-                    if {[dict exists $on_chain [$inst getName]]} {
-                        lappend problems "[$inst getName] is on more than one chain"
-                    }
-                    dict set on_chain [$inst getName] $chain
-                    dict set roots [clock_root $inst] 1
-                    incr length
-                    break
-                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                    set output ""
-                    foreach candidate [$inst getITerms] {
-                        if {[$candidate isOutputSignal]} {
-                            set output [$candidate getNet]
-                        }
-                    }
-                    set next $output
-                }
+            if {$successor eq ""} break
+            set inst $successor
+            if {[dict exists $on_chain [$inst getName]]} {
+                lappend problems "[$inst getName] is on more than one chain"
+                break
             }
-            if {$next eq "" || $next eq "NULL"} break
-            set net $next
+            dict set on_chain [$inst getName] $chain
+            dict set roots [clock_root $inst] 1
+            incr length
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} break
         }
         if {!$ended} {
             lappend problems "chain $chain breaks after $length flip-flops"

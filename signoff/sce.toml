@@ -1,6 +1,10 @@
 include = "signoff/sce.limits.toml"
 design = "design.json"
 
+# gate-level simulation, proofs and the decks take several times the default
+# time-outs on a flat block of 70,000 cells
+patience = 3
+
 # the specification plans 48,000 cells, so the synthesized netlist may hold 72,000 at most
 [limits]
 size_ratio = 0.75
