@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad signoff lock clean
 
 all: test
 
@@ -28,6 +28,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# the function group as CI runs it, since the RTL freeze with coverage
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only design,bench,coverage --out $(BUILD)/signoff/coverage

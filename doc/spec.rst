@@ -620,13 +620,34 @@ enters the keep-out. Signals route on M2 to M7.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the west edge at mid-height. A buffered trunk takes it
-to the centre of the lane row, and the leaves are built for each region. The
-macros' clock pins join the register tree rather than a tree of their own. Port
-registers sit in the west strip and, for the weights, in the north pair
-channels and below the north row, and are balanced to the tree's mean arrival
-because the port budgets count from it. ``cfg_clk`` enters on the south edge
-and drives a small tree in the control logic.
+``core_clk`` enters on the west edge at mid-height and ``cfg_clk`` on the south
+edge. Each is built as a tree of its own by the flow's tree builder from a
+``BUFx16f`` root at the pin, with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT)
+buffers, sink clustering by region and a non-default rule (double spacing) on
+the upper half of the levels. The clock wires are estimated at the M5
+resistance, since the tree is routed on M4 and above, rather than at the
+platform's 51 ohm/um. The clock gates are the sinks of their own first-level
+tree, clocked early by the depth of the tree below them, so an enable path
+has the period less that depth (about 240 ps at SS).
+
+The macros' clock pins are taken off the clock net before the tree is built and
+joined to the nearest leaf net of the ungated ``core_clk`` tree after it, so
+each macro is clocked with the registers around it rather than on a tree of its
+own. The constraints are then read again with the tree built, so that the port
+budgets count from the tree's mean arrival, and setup and hold are repaired at
+SS and FF. A buffered trunk from the pin to the centre of the lane row, with
+the leaves below it, is not built. The builder's tree reaches every region from
+the pin directly.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+The chains are stitched after detailed placement, ahead of the clock tree. The
+flip-flops of each domain are ordered along horizontal bands 5.4 um tall,
+alternately west to east and east to west, and cut into chains of equal
+length. A synchronizer's second stage always follows its first. Each
+``scan_in`` and ``scan_out`` port has a ``BUFx4`` beside its pin. The chain
+order is written to ``scan_chains.rpt`` in the flow's reports.
 
 
 Budgets

@@ -26,7 +26,7 @@ run() {
 
 run model make model
 run cases make cases-check
-run signoff-function make mutants
+run signoff-function make function
 run xcheck make xcheck
 run xcheck-bad make xcheck-bad
 run flow-ci make flow-ci
