@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final signoff lock clean
 
 all: test
 
@@ -84,12 +84,37 @@ scan-shift:
 scan-shift-bad:
 	bash scripts/scan_shift.sh --bad $(SCAN_NETLIST) $(SCAN_REPORT)
 
+# the project's own figures on the finished block (SLVT share, utilization,
+# layer RC against extraction, path correlation, stage margins), and their
+# rejection of bad inputs: an SLVT copy of the placed block, a 50% utilization
+# limit, an M3 table 10% high, an estimate from a table 1.5 times the
+# platform's, and the SLVT copy as the placement stage
+OWN_RESULTS ?= $(BUILD)/flow/results/asap7/sce/base
+OWN_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
+
+own-checks:
+	SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) bash scripts/own_checks.sh all $(OWN_RESULTS)
+
+own-checks-bad:
+	SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) bash scripts/own_checks.sh bad $(OWN_RESULTS)
+
+# the floorplan and scan rules on the routed block
+check-floorplan-final:
+	bash scripts/check_floorplan.sh $(OWN_RESULTS)/6_final.odb flow/config.mk
+
+# the level from a clean checkout: the flow to GDS, the sign-off run, and the
+# project's own checks on the result
+signoff: flow-final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for target in check-floorplan-final scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # the project's checks, as run by CI on every landing
 test:
 	bash scripts/run_tests.sh
-
-signoff:
-	$(SIGNOFF) run $(CONFIG)
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow

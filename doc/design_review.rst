@@ -9,8 +9,8 @@ shown, each with a failing case, and the architecture was changed for each.
 Two further points were raised and left as they were, for the reasons given.
 Sokolovite-SCE specification carries every fix.
 
-Testbench runs are named by their plusargs (``tb/sce_tb.sv``). A row marked
-"due: first full pass" has no result yet.
+Testbench runs are named by their plusargs (``tb/sce_tb.sv``). Results of the
+first full pass are those of run r05 in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -104,23 +104,27 @@ Testbench runs are named by their plusargs (``tb/sce_tb.sv``). A row marked
      - Cost
      - About 4,000 cells and 300 um2 budgeted. Hold buffers may be placed
        upstream of the channels.
-     - Hold at FF, due: first full pass. Cell count after repair in the run
-       records in ``runs/``.
+     - Hold at FF: +7.0 ps after extraction, and the sign-off slack check
+       passes at SS, TT and FF in both modes (r05). The macro inputs needed
+       far fewer buffers than budgeted: hold repair after the tree and at
+       global route inserted 104 hold buffers in all.
    * - 10
      - The weight port registers were placed in a north channel that does not
        exist, because the north macros are flush with the edge.
      - Local
      - Weight port registers are placed in the pair channels and below the
        north row.
-     - Port budget check of the sign-off timing, due: first full pass. Placed
-       timing of the weight port paths in the floorplan run record.
+     - The sign-off port budgets (check sdc) and the port-register skew
+       (check clocks, items port skew) pass in both modes at every corner
+       (r05).
    * - 11
      - The fakeram Liberty gives each macro about 2.7 mW of clock power at
        1 GHz, more than the 2.0 mW stated for the SRAMs.
      - Local
      - The sign-off adds the stated figure to the Liberty power, which is the
        conservative reading, and the IR budget uses that sum.
-     - Static IR drop, due: first full pass
+     - Static IR drop: 8.35% on VDD at r05, against 3%, with 105.7 mW in
+       all. The grid is open in ``signoff/pending``.
    * - 12
      - The mask is called an occupancy mask and the lanes AND the two masks,
        so a set bit marks a present value. This is the opposite polarity to

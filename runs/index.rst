@@ -4,13 +4,16 @@ Runs
 One row a run that decided something. Slack is at SS in the functional mode,
 from placement parasitics until the block is routed. Area is the standard-cell
 area without macros. Overflow and DRC need a routed block and read "n/r"
-(not reached) before it.
+(not reached) before it. DRC is the router's count, with the sign-off deck's
+markers in parentheses. From r05 on, slack is after extraction and hold is at
+the worst corner.
 
-=====  =======  ================  =========  ==========  =========  ========  =====  =========  ======  ==========================
-Run    Commit   Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area um2   Cells   Record
-=====  =======  ================  =========  ==========  =========  ========  =====  =========  ======  ==========================
-r01    f2f7330  synthesis         n/r        n/r         n/r        n/r       n/r    ~7,900     63,877  r01_first_synthesis.rst
-r02    f2f7330  detailed place    -59.9      -1750.5     17.5       n/r       n/r    8,968.7    72,298  r02_trial_placement.rst
-r03    f3609e6  detailed place    +7.5       0.0         17.5       n/r       n/r    8,905.7    71,295  r03_rtl_timing_fixes.rst
-r04    378e403  detailed place    +27.9      0.0         17.5       n/r       n/r    8,905.7    71,295  r04_committed_placement.rst
-=====  =======  ================  =========  ==========  =========  ========  =====  =========  ======  ==========================
+=====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
+Run    Commit   Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC        Area um2   Cells   Record
+=====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
+r01    f2f7330  synthesis         n/r        n/r         n/r        n/r       n/r        ~7,900     63,877  r01_first_synthesis.rst
+r02    f2f7330  detailed place    -59.9      -1750.5     17.5       n/r       n/r        8,968.7    72,298  r02_trial_placement.rst
+r03    f3609e6  detailed place    +7.5       0.0         17.5       n/r       n/r        8,905.7    71,295  r03_rtl_timing_fixes.rst
+r04    378e403  detailed place    +27.9      0.0         17.5       n/r       n/r        8,905.7    71,295  r04_committed_placement.rst
+r05    ad9d3b7  GDS, sign-off     +28.2      0.0         7.0        0         0 (138)    9,562.7    70,462  r05_first_full_pass.rst
+=====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================

@@ -68,3 +68,14 @@ scheme = "qualified"
 from = ["u_cfg.snapshot_cycles", "u_cfg.snapshot_mac_cycles", "u_cfg.snapshot_macs", "u_cfg.snapshot_stalls"]
 to = ["u_cfg.cfg_rdata"]
 reason = "the counter snapshot is captured on the synchronized read request and held until the control side has taken it on the synchronized acknowledge"
+
+# ports that the register map and the weight format leave unread
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable field above bit 15"
+
+[[allow]]
+what = "unread_input"
+names = ["s_wgt_tdata[96]", "s_wgt_tdata[97]", "s_wgt_tdata[98]", "s_wgt_tdata[99]", "s_wgt_tdata[100]", "s_wgt_tdata[101]", "s_wgt_tdata[102]", "s_wgt_tdata[103]", "s_wgt_tdata[104]", "s_wgt_tdata[105]", "s_wgt_tdata[106]", "s_wgt_tdata[107]", "s_wgt_tdata[108]", "s_wgt_tdata[109]", "s_wgt_tdata[110]", "s_wgt_tdata[111]", "s_wgt_tdata[112]", "s_wgt_tdata[113]", "s_wgt_tdata[114]", "s_wgt_tdata[115]", "s_wgt_tdata[116]", "s_wgt_tdata[117]", "s_wgt_tdata[118]", "s_wgt_tdata[119]", "s_wgt_tdata[120]", "s_wgt_tdata[121]", "s_wgt_tdata[122]", "s_wgt_tdata[123]", "s_wgt_tdata[124]", "s_wgt_tdata[125]", "s_wgt_tdata[126]", "s_wgt_tdata[127]"]
+reason = "bytes 12 to 15 of a weight chunk's first beat carry values 8 to 11, which a weight chunk never keeps (at most eight values, the rest dropped with WGT_OVERFLOW)"

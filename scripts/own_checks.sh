@@ -1,0 +1,257 @@
+#!/usr/bin/env bash
+# usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
+# commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
+# correlation ODB, stage_margins RESULTS, all RESULTS, bad RESULTS
+
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+scripts=$root/scripts
+self=(bash "$scripts/own_checks.sh")
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+config=${SCE_OWN_CONFIG:-$root/flow/config.mk}
+out=${SCE_OWN_OUT:-$root/build/owncheck/sce}
+extracted=${SCE_OWN_EXTRACT:-$out/extract}
+clock=${SCE_OWN_CLOCK:-core_clk}
+margin=${SETUP_SLACK_MARGIN:-0}
+threads=4
+time_limit=${SCE_OWN_TIME_LIMIT:-5400}
+
+failed=0
+
+fail() {
+    echo "FAIL $1"
+    failed=1
+}
+
+# Prints the result lines of a finished tool run. A run that stops before
+# CHECKS DONE is a failure whatever it printed.
+report() {
+    local name=$1 status=$2 log=$3
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction): ' "$log"
+    if ! grep -q '^CHECKS DONE' "$log"; then
+        fail "$name did not finish (exit $status), see $log"
+        grep -E '^(Error|\[ERROR)' "$log" | head -3
+        return 1
+    fi
+    if [ "$status" -ne 0 ] || grep -q '^FAIL ' "$log"; then
+        failed=1
+        return 1
+    fi
+    return 0
+}
+
+need() {
+    local file
+    for file in "$@"; do
+        if [ ! -f "$file" ]; then
+            fail "missing input $file"
+            return 1
+        fi
+    done
+}
+
+tools() {
+    local tool
+    for tool in openroad make python3 sha256sum timeout; do
+        if ! command -v $tool > /dev/null; then
+            fail "$tool is not installed"
+            exit 1
+        fi
+    done
+    if [ ! -f "$FLOW_HOME/Makefile" ] || [ ! -f "$config" ]; then
+        fail "no flow in $FLOW_HOME or no design settings $config"
+        exit 1
+    fi
+}
+
+# openroad on its own, for the checks that need only the database
+run_openroad() {
+    local name=$1 script=$2
+    shift 2
+    local log=$out/logs/$name.log
+    env "$@" timeout "$time_limit" openroad -no_init -no_splash -threads $threads -exit "$scripts/$script" > "$log" 2>&1
+    report "$name" $? "$log"
+}
+
+# openroad inside the flow's make, which sets the platform, Liberty and layer
+# variables as every stage sees them
+run_flow() {
+    local name=$1 script=$2
+    shift 2
+    local log=$out/logs/$name.log
+    env "$@" timeout "$time_limit" make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" \
+        WORK_HOME="$out/orfs" FLOW_VARIANT=base NUM_CORES=$threads \
+        run RUN_SCRIPT="$scripts/$script" RUN_LOG_NAME_STEM="$name" > "$log" 2>&1
+    report "$name" $? "$log"
+}
+
+# OpenRCX parasitics and net table of a routed database, kept while the
+# database is unchanged
+extract() {
+    local odb=$1
+    local stem=$extracted/$(basename "$odb" .odb)
+    need "$odb" || return 1
+    local digest
+    digest=$(sha256sum < "$odb" | cut -d' ' -f1) || return 1
+    if [ -f "$stem.spef" ] && [ -f "$stem.nets.tsv" ] && [ "$(cat "$stem.sha256" 2>/dev/null)" = "$digest" ]; then
+        return 0
+    fi
+    rm -f "$stem.sha256"
+    run_openroad "extract_$(basename "$odb" .odb)" own_extract.tcl \
+        SCE_OWN_DB="$odb" SCE_OWN_SPEF="$stem.spef" SCE_OWN_NETS="$stem.nets.tsv" || return 1
+    echo "$digest" > "$stem.sha256"
+}
+
+# endpoint table of one database and one kind of parasitics
+timing() {
+    local name=$1 odb=$2
+    shift 2
+    need "$odb" || return 1
+    run_flow "timing_$name" own_timing.tcl SCE_OWN_DB="$odb" SCE_OWN_TABLE="$out/timing/$name.tsv" "$@"
+}
+
+slvt_share() {
+    need "$1" || return 1
+    run_openroad slvt_share own_slvt_share.tcl SCE_OWN_DB="$1"
+}
+
+utilization() {
+    need "$1" || return 1
+    run_openroad utilization own_utilization.tcl SCE_OWN_DB="$1" SCE_UTIL_LIMIT="${2:-${SCE_UTIL_LIMIT:-70}}"
+}
+
+layer_rc() {
+    local odb=$1 stem
+    stem=$extracted/$(basename "$odb" .odb)
+    extract "$odb" || return 1
+    run_flow layer_rc own_layer_rc.tcl SCE_OWN_DB="$odb" SCE_OWN_NETS="$stem.nets.tsv"
+}
+
+correlation() {
+    local odb=$1 stem
+    stem=$extracted/$(basename "$odb" .odb)
+    extract "$odb" || return 1
+    timing correlation_extracted "$odb" SCE_OWN_PARASITICS=spef SCE_OWN_SPEF="$stem.spef" \
+        SCE_OWN_PROPAGATED=1 SCE_OWN_COUNT=500 SCE_OWN_CLOCK="$clock" LAYER_PARASITICS_FILE= || return 1
+    timing correlation_estimated "$odb" SCE_OWN_PARASITICS=global_routing SCE_OWN_PROPAGATED=1 \
+        SCE_OWN_ENDPOINTS="$out/timing/correlation_extracted.tsv" || return 1
+    local log=$out/logs/correlation.log
+    python3 "$scripts/own_compare.py" correlation "$out/timing/correlation_extracted.tsv" \
+        "$out/timing/correlation_estimated.tsv" > "$log" 2>&1
+    report correlation $? "$log"
+}
+
+# Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
+# SCE_OWN_GRT_DB.
+stage_margins() {
+    local results=$1
+    local final=$results/6_final.odb
+    local place cts grt
+    place=$(realpath -m "${SCE_OWN_PLACE_DB:-$results/3_place.odb}")
+    cts=$(realpath -m "${SCE_OWN_CTS_DB:-$results/4_1_cts.odb}")
+    grt=$(realpath -m "${SCE_OWN_GRT_DB:-$results/5_1_grt.odb}")
+    local stem=$extracted/6_final
+    need "$final" "$place" "$cts" "$grt" || return 1
+    extract "$final" || return 1
+    timing signoff "$final" SCE_OWN_PARASITICS=spef SCE_OWN_SPEF="$stem.spef" \
+        SCE_OWN_PROPAGATED=1 SCE_OWN_COUNT=200 LAYER_PARASITICS_FILE= || return 1
+    local endpoints=$out/timing/signoff.tsv
+    timing place "$place" SCE_OWN_PARASITICS=placement SCE_OWN_PROPAGATED=0 SCE_OWN_ENDPOINTS="$endpoints" || return 1
+    timing cts "$cts" SCE_OWN_PARASITICS=placement SCE_OWN_PROPAGATED=1 SCE_OWN_ENDPOINTS="$endpoints" || return 1
+    timing grt "$grt" SCE_OWN_PARASITICS=global_routing SCE_OWN_PROPAGATED=1 SCE_OWN_ENDPOINTS="$endpoints" || return 1
+    local log=$out/logs/stage_margins.log
+    python3 "$scripts/own_compare.py" stage_margins "$endpoints" \
+        --stage "place:$out/timing/place.tsv:20:60" \
+        --stage "cts:$out/timing/cts.tsv:$margin:40" \
+        --stage "grt:$out/timing/grt.tsv:$margin:25" > "$log" 2>&1
+    report stage_margins $? "$log"
+}
+
+# Each bad input must fail with the named result, or the check is broken.
+expect_fail() {
+    local result=$1
+    shift
+    local log=$out/bad/$result.log
+    SCE_OWN_OUT=$out/bad/$result SCE_OWN_EXTRACT=$extracted "$@" > "$log" 2>&1
+    local status=$?
+    sed 's/^/  /' "$log"
+    if [ $status -ne 0 ] && grep -q "^FAIL $result " "$log"; then
+        echo "PASS bad_$result rejected"
+    else
+        fail "bad_$result not rejected (exit $status, no FAIL $result line)"
+    fi
+}
+
+bad_rc_table() {
+    local file=$1 factor=$2 layers=$3
+    cat > "$file" <<EOF
+source \$::env(PLATFORM_DIR)/setRC.tcl
+foreach name {$layers} {
+    set layer [[ord::get_db_tech] findLayer \$name]
+    set unit [sta::distance_ui_sta 1.0]
+    set_layer_rc -layer \$name \\
+        -capacitance [expr {$factor * [sta::capacitance_sta_ui [expr {[est::layer_capacitance \$layer [sta::cmd_scene]] * \$unit}]]}] \\
+        -resistance [expr {$factor * [sta::resistance_sta_ui [expr {[est::layer_resistance \$layer [sta::cmd_scene]] * \$unit}]]}]
+}
+EOF
+}
+
+bad() {
+    local results=$1
+    local placed=$results/3_place.odb
+    local final=$results/6_final.odb
+
+    # every cell on its SLVT twin
+    local swapped=$out/bad/3_place_slvt.odb
+    rm -f "$swapped"
+    if need "$placed" && SCE_OWN_DB="$placed" SCE_OWN_OUTPUT="$swapped" timeout "$time_limit" \
+        openroad -no_init -no_splash -threads $threads -exit "$scripts/own_swap_slvt.tcl" > "$out/logs/swap_slvt.log" 2>&1; then
+        expect_fail slvt_share "${self[@]}" slvt_share "$swapped"
+    else
+        fail "no SLVT copy of $placed, see $out/logs/swap_slvt.log"
+    fi
+
+    expect_fail utilization "${self[@]}" utilization "$placed" 50
+
+    # M3 capacitance and resistance 10% above the platform's
+    bad_rc_table "$out/bad/setRC_m3.tcl" 1.10 M3
+    expect_fail layer_rc_M3 env LAYER_PARASITICS_FILE="$out/bad/setRC_m3.tcl" "${self[@]}" layer_rc "$final"
+
+    # estimate from a table 1.5 times the platform's on every routing layer
+    bad_rc_table "$out/bad/setRC_scaled.tcl" 1.5 "M2 M3 M4 M5 M6 M7"
+    expect_fail correlation_p95 env LAYER_PARASITICS_FILE="$out/bad/setRC_scaled.tcl" "${self[@]}" correlation "$final"
+
+    expect_fail stage_margins_place env SCE_OWN_PLACE_DB="$swapped" "${self[@]}" stage_margins "$results"
+}
+
+command=${1:-}
+if [ -z "$command" ] || [ -z "${2:-}" ]; then
+    sed -n '2,4p' "$0" | sed 's/^# //'
+    exit 2
+fi
+argument=$(realpath -m "$2")
+out=$(realpath -m "$out")
+extracted=$(realpath -m "$extracted")
+tools
+mkdir -p "$out/logs" "$out/timing" "$out/bad" "$extracted"
+start=$SECONDS
+case $command in
+    slvt_share) slvt_share "$argument" ;;
+    utilization) utilization "$argument" "${3:-}" ;;
+    layer_rc) layer_rc "$argument" ;;
+    correlation) correlation "$argument" ;;
+    stage_margins) stage_margins "$argument" ;;
+    all)
+        slvt_share "$argument/6_final.odb"
+        utilization "$argument/6_final.odb"
+        layer_rc "$argument/6_final.odb"
+        correlation "$argument/6_final.odb"
+        stage_margins "$argument"
+        ;;
+    bad) bad "$argument" ;;
+    *)
+        fail "unknown command $command"
+        ;;
+esac
+echo "own_checks: $command took $((SECONDS - start)) s"
+exit $failed
