@@ -713,6 +713,15 @@ which is the conservative reading. The grid must then show at most about
 each rail.
 
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit f3609e6, the last change to ``rtl/``, and run
+r05 implements it. Any later RTL change needs a reason from a report, a review
+or a failing test, and is recorded with that reason. Coverage of the RTL (90%
+of lines and branches) is checked in CI together with the mutant draw.
+
+
 Test cases
 ----------
 
