@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -102,12 +102,26 @@ own-checks-bad:
 check-floorplan-final:
 	bash scripts/check_floorplan.sh $(OWN_RESULTS)/6_final.odb flow/config.mk
 
+# The chain rule must reject a copy of the routed block with one scan input off
+# its chain. This target passes only if it does.
+check-floorplan-chain-bad:
+	mkdir -p $(BUILD)/check-chain-bad
+	SCE_CHAIN_IN=$(OWN_RESULTS)/6_final.odb SCE_CHAIN_OUT=$(BUILD)/check-chain-bad/broken.odb \
+		openroad -no_init -no_splash -exit tests/cases/floorplan_bad/break_chain.tcl > $(BUILD)/check-chain-bad/break.log 2>&1
+	bash scripts/check_floorplan.sh $(BUILD)/check-chain-bad/broken.odb flow/config.mk > $(BUILD)/check-chain-bad/check.log 2>&1; \
+	cat $(BUILD)/check-chain-bad/check.log; \
+	if grep -q '^FAIL scan chains' $(BUILD)/check-chain-bad/check.log; then \
+		echo "check-floorplan-chain-bad: the chain rule failed as expected"; \
+	else \
+		echo "check-floorplan-chain-bad: the chain rule passed a broken chain"; exit 1; \
+	fi
+
 # the level from a clean checkout: the flow to GDS, the sign-off run, and the
 # project's own checks on the result
 signoff: flow-final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
-	for target in check-floorplan-final scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
+	for target in check-floorplan-final check-floorplan-chain-bad scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
