@@ -137,7 +137,10 @@ Hand-off views
 --------------
 
 The Makefile builds every view from the final routed database
-(``make handoff``). Netlists, parasitics and layouts are build outputs and are
+(``make flow-handoff``). Each timing model is written in a session of its own,
+with only that corner's Liberty loaded, from the functional constraints
+without the ports' driving cell. At r05 the clock-to-output of ``m_out_tvalid``
+reads 567 ps at SS, 415 ps at TT and 330 ps at FF. Netlists, parasitics and layouts are build outputs and are
 not kept in the repository.
 
 ==========  ==========================================================================

@@ -66,7 +66,7 @@ define flow_report
 		|| { echo "flow: the $(1) picture failed, see $(FLOW_LOGS)/$(1)_picture.log"; exit 1; }
 endef
 
-.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
+.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-handoff flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
 
 flow-yosys:
 	@mkdir -p $(FLOW_STAMPS)
@@ -110,6 +110,18 @@ flow-eco: flow-final
 	@SCE_REPORT_STAGE=6_final $(ORFS_BACKEND) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null 2>&1 \
 		&& cat $(FLOW_WORK)/reports/asap7/sce/eco/6_final_summary.rpt \
 		|| { echo "flow: the eco report failed"; exit 1; }
+
+# hand-off views of the signed-off variant: the abstract, and a timing model
+# for each corner from a session of its own
+HANDOFF_VARIANT ?= eco
+
+flow-handoff:
+	@for corner in slow typical fast; do \
+		$(call ORFS_WITH,$(FLOW_DIR)/handoff.mk) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
+			run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null 2>&1 \
+			|| { echo "flow: the $$corner views failed, see $(FLOW_WORK)/logs/asap7/sce/$(HANDOFF_VARIANT)/views_$$corner.log"; exit 1; }; \
+		echo "flow: $(FLOW_WORK)/results/asap7/sce/$(HANDOFF_VARIANT)/sce_$$corner.lib"; \
+	done
 
 # cell count by unit, from a second synthesis that keeps every module
 flow-cells:

@@ -50,7 +50,7 @@ Open items and known weaknesses:
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification's unit cell counts are the plan's estimates. The measured block is 33% larger (r01).
-- The hand-off views (abstract and timing model for each corner) are not yet written.
+- The hand-off views (`make flow-handoff`: abstract LEF and a timing model for each corner, each from a session of its own) were written from the r05 database only, not from a signed-off block.
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
@@ -84,6 +84,7 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow by stage, in `build/flow/`, each with its timing report and layout picture in the flow's reports |
 | `make flow-eco` | the clock-slew change on the routed block, as the flow variant `eco` |
+| `make flow-handoff` | the abstract and the SS, TT and FF timing models of the routed block (`HANDOFF_VARIANT`, `eco` by default) |
 | `make flow-ci` | synthesis through global placement with the landing checks |
 | `make check-floorplan` | the floorplan and scan rule script on the placed block |
 | `make function` | the bench, coverage and mutant checks, as CI runs them |
