@@ -5,7 +5,7 @@ include $(FLOW_DIR)/cells.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(SCE_ROOT)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 CI_CORES ?= 8
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sce/$(FLOW_VARIANT)

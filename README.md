@@ -92,7 +92,7 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `make scan-shift`, `own-checks` | the project's own checks on the routed block |
 | `make signoff` | the level from a clean checkout: the flow to GDS, `signoff run signoff/sce.toml`, and the project's own checks |
 
-`NUM_CORES` sets the thread count of the flow (4 by default, 8 in CI); runs repeat exactly at a fixed count.
+`NUM_CORES` sets the thread count of the flow, 8 by default as in CI and in every run record from r04 on. Runs repeat exactly at a fixed count, so the default reproduces the records.
 
 ## Required tools
 
