@@ -91,17 +91,17 @@ Figures
 Timing by the project's stage report (``flow/report/report.tcl``), in the
 functional mode as sign-off reads it, at SS for setup:
 
-=========================  ===========  ===========  ===========  ===========
-Figure                     placed (r04) clock tree   global route routed
-=========================  ===========  ===========  ===========  ===========
-setup WNS at SS            +27.9 ps     +10.1 ps     +9.8 ps      +28.2 ps
-setup TNS                  0.0 ps       0.0 ps       0.0 ps       0.0 ps
-hold WNS (worst corner)    17.5 ps      +9.6 ps FF   +10.6 ps FF  +7.0 ps FF
-standard cells             71,295       70,188       70,462       70,462
-cell area                  8,905.7 um2  9,529.8 um2  9,562.7 um2  9,562.7 um2
-utilization                55.1%        56.7%        56.8%        56.8%
-SLVT share                 7.2%         7.8%         8.0%         8.0%
-=========================  ===========  ===========  ===========  ===========
+=========================  ============  ===========  ============  ===========
+Figure                     placed (r04)  clock tree   global route  routed
+=========================  ============  ===========  ============  ===========
+setup WNS at SS            +27.9 ps      +10.1 ps     +9.8 ps       +28.2 ps
+setup TNS                  0.0 ps        0.0 ps       0.0 ps        0.0 ps
+hold WNS (worst corner)    17.5 ps       +9.6 ps FF   +10.6 ps FF   +7.0 ps FF
+standard cells             71,295        70,188       70,462        70,462
+cell area                  8,905.7 um2   9,529.8 um2  9,562.7 um2   9,562.7 um2
+utilization                55.1%         56.7%        56.8%         56.8%
+SLVT share                 7.2%          7.8%         8.0%          8.0%
+=========================  ============  ===========  ============  ===========
 
 The placed count includes about 8,800 scan-input tie cells, which the
 stitching removes. The worst routed paths are a weight mask macro's read into
