@@ -30,7 +30,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins) use OpenRCX extraction at SS as sign-off's stand-in.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit e624362 with an empty HOME: 9 passed, 0 failed, in about 16 minutes on 8 threads (flow through global placement 613 s, the bench and mutants 203 s, the early sign-off run 116 s).
+CI (`.ci/run`) was rehearsed on a clean clone of commit 3d757ce with `../shared` beside it and an empty HOME: 9 passed, 0 failed, in 17.7 minutes on 8 threads while a flow run shared the machine (flow through global placement 688 s, the bench, coverage and mutants 232 s).
 
 ## RTL freeze
 
