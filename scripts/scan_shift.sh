@@ -15,7 +15,7 @@ fail() {
 }
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-helper="$root/scripts/scan_shift_tb.py"
+bench_tool="$root/scripts/scan_shift_tb.py"
 bad=0
 out=""
 while [ $# -gt 0 ]; do
@@ -88,7 +88,7 @@ simulate() {
   echo "netlist $netlist"
   echo "report  $report"
 
-  python3 "$helper" prepare "$netlist" "$report" "$liberty" TT "$run" || fail "cannot prepare the simulation"
+  python3 "$bench_tool" prepare "$netlist" "$report" "$liberty" TT "$run" || fail "cannot prepare the simulation"
 
   local start=$SECONDS
   iverilog -g2012 -o "$run/scan_shift.vvp" -s scan_shift_tb "$run/scan_shift_tb.sv" "$netlist" "$run/cells.v" \
@@ -101,7 +101,7 @@ simulate() {
   [ "$status" -eq 0 ] || { tail -20 "$run/simulation.log" >&2; fail "vvp ended with status $status"; }
   echo "simulation: $((SECONDS - start)) s"
 
-  python3 "$helper" check "$run"
+  python3 "$bench_tool" check "$run"
   status=$?
   [ "$status" -le 1 ] || fail "the check did not run"
   return "$status"
@@ -117,9 +117,9 @@ fi
 # chain still passing, so a crash or a check that fails everything does not count.
 middle=$(awk '$1 == "chain" && $2 == 7 { print int($6 / 2) }' "$report")
 [ -n "$middle" ] || fail "chain 7 not in $report"
-python3 "$helper" cut "$netlist" "$report" 7 "$middle" "$out/cut.v" || fail "cannot cut chain 7"
-python3 "$helper" cut "$netlist" "$report" 3 "$middle" "$out/crossed.v" --from 12 || fail "cannot cross chain 3"
-python3 "$helper" bump "$report" 15 "$out/longer.rpt" || fail "cannot change the report"
+python3 "$bench_tool" cut "$netlist" "$report" 7 "$middle" "$out/cut.v" || fail "cannot cut chain 7"
+python3 "$bench_tool" cut "$netlist" "$report" 3 "$middle" "$out/crossed.v" --from 12 || fail "cannot cross chain 3"
+python3 "$bench_tool" bump "$report" 15 "$out/longer.rpt" || fail "cannot change the report"
 
 declare -A expect=([cut]=7 [crossed]=3 [longer]=15)
 ( simulate "$out/cut.v" "$report" "$out/cut" > "$out/cut.log" 2>&1 ) &

@@ -30,7 +30,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins) use OpenRCX extraction at SS as sign-off's stand-in.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit 3d757ce with `../shared` beside it and an empty HOME: 9 passed, 0 failed, in 17.7 minutes on 8 threads while a flow run shared the machine (flow through global placement 688 s, the bench, coverage and mutants 232 s).
+CI (`.ci/run`) was rehearsed on a clean clone of commit 3d757ce with an empty HOME: 9 passed, 0 failed, in 17.7 minutes on 8 threads while a flow run shared the machine (flow through global placement 688 s, the bench, coverage and mutants 232 s).
 
 ## RTL freeze
 
@@ -49,7 +49,7 @@ Open items and known weaknesses:
 - The clock tree is the tree builder's own H-tree from the west pin, not a designed trunk to the lane row. The 109 clock gates sit on a first-level tree of their own, and the register tree is delayed by four `BUFx16f` to match, so registers see about 430 ps of insertion at SS.
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
-- The specification's unit cell counts are the plan's estimates. The measured block is 33% larger (r01).
+- The specification's unit cell counts are estimates made before synthesis. The measured block is 33% larger (r01).
 - The hand-off views (`make flow-handoff`: abstract LEF and a timing model for each corner, each from a session of its own) were written from the r05 database only, not from a signed-off block.
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
