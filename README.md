@@ -54,6 +54,7 @@ Open items and known weaknesses:
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
+- Four control and reset cases raised against the specification are not yet settled on this branch: a leftover stream beat after a core reset in mid-row, a start written during a running job after a cfg reset, the core-reset flag read by control flip-flops between cfg_clk edges, and a short core reset that lets the aborted start through. Work on their tests and fixes is in progress and has not landed.
 - The scan shift simulation checks each chain's continuity, length and inversion, not the order of its flip-flops, and has no timing (shift timing is sign-off's shift mode).
 
 ## The project's own checks
