@@ -1,5 +1,6 @@
 SCE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SCE_ROOT := $(abspath $(SCE_FLOW_DIR)/..)
+export SCE_FLOW_DIR
 include $(SCE_FLOW_DIR)/cells.mk
 
 export DESIGN_NAME = sce
@@ -28,6 +29,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(SCE_FLOW_DIR)/tech/routing_layers.tcl
+export LAYER_PARASITICS_FILE = $(SCE_FLOW_DIR)/tech/layer_rc.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -61,8 +61,12 @@ foreach entry $sce_macro_clocks {
         utl::error FLW 930 "clock tree: no leaf net of $net_name for $inst_name"
     }
     $pin connect $best
-    puts "clock tree: $inst_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+    puts "clock tree: $inst_name on [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its driver"
 }
+
+# sram clocks and long leaves on buffers of their own
+source $::env(SCE_FLOW_DIR)/cts/clock_leaves.tcl
+separate_clock_leaves 40.0
 
 # constraints with the tree built
 # The port budgets count from the mean clock arrival at the registers, which

@@ -1,6 +1,6 @@
-# lift the temporary M6 blockage over the keep-out
+# lift the temporary blockages over the keep-out
 foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
         odb::dbObstruction_destroy $obstruction
     }
 }

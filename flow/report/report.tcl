@@ -8,7 +8,7 @@ set stage $::env(SCE_REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 unset -nocomplain ::env(SCE_SCAN_FREE)
 set ::clock_tree_built [expr {$stage ne "3_place"}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 switch $stage {
     3_place - 4_cts {
         set_wire_rc -clock -layer M5
