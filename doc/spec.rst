@@ -613,9 +613,26 @@ Power grid
 ~~~~~~~~~~
 
 The rails follow the rows on M1 and M2. Straps run on M5 and M6 over the whole
-core, macros included, to reach the macros' M4 supply pins, and on M8 and M9
-above them. The supply pins (VDD and VSS) are the M9 straps. No rail or strap
+core, macros included, to reach the macros' M4 supply pins, and on M7, M8 and
+M9 above them. The supply pins (VDD and VSS) are the M9 straps. No rail or strap
 enters the keep-out. Signals route on M2 to M7.
+
+======  ==========  ========  =======  ==============
+Layer   Direction   Width     Pitch    Joined to
+======  ==========  ========  =======  ==============
+M1, M2  rails       0.018 um  0.54 um  each other, M5
+M5      vertical    0.12 um   5.4 um   M6
+M6      horizontal  0.288 um  5.4 um   M7
+M7      vertical    0.544 um  10.8 um  M8
+M8      horizontal  1.6 um    20 um    M9
+M9      vertical    1.6 um    20 um    supply pins
+======  ==========  ========  =======  ==============
+
+A pitch is that of a VDD and VSS pair. Each layer joins the one above it, so the current from the M9 pins reaches the
+M5 straps through one via layer at a time. A stacked M5 to M8 via would land a
+1.5 um tall M6 plate, beyond the 640 nm M6 width limit. The V6 and V8 arrays
+are given cut pitches of 78 nm and 114 nm, because the default arrays place the
+cuts closer than the kit's spacing rules allow.
 
 Clock tree
 ~~~~~~~~~~
@@ -633,11 +650,15 @@ has the period less that depth (about 240 ps at SS).
 The macros' clock pins are taken off the clock net before the tree is built and
 joined to the nearest leaf net of the ungated ``core_clk`` tree after it, so
 each macro is clocked with the registers around it rather than on a tree of its
-own. The constraints are then read again with the tree built, so that the port
-budgets count from the tree's mean arrival, and setup and hold are repaired at
-SS and FF. A buffered trunk from the pin to the centre of the lane row, with
-the leaves below it, is not built. The builder's tree reaches every region from
-the pin directly.
+own. Each macro clock pin (25 fF) then gets a leaf buffer of its own, a copy of
+that leaf's buffer on the same parent net, and every leaf net whose sinks span
+more than 40 um is split by a second copy that takes the farther half of them.
+Both keep the clock-pin slew at TT under its 60 ps limit without adding a
+level. The constraints are then read again with the tree built, so that the
+port budgets count from the tree's mean arrival, and setup and hold are
+repaired at SS and FF. A buffered trunk from the pin to the centre of the lane
+row, with the leaves below it, is not built. The builder's tree reaches every
+region from the pin directly.
 
 Scan stitching
 ~~~~~~~~~~~~~~
