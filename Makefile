@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -50,6 +50,11 @@ xcheck-bad:
 	else \
 		echo "xcheck-bad: the check failed as expected"; \
 	fi
+
+# flip-flops that sample the asynchronously set core-reset flag, which only its
+# synchronizer may do
+async-reads:
+	$(PYTHON) scripts/async_reads.py
 
 # placed databases against the constraints and taps, and the floorplan rules
 CI_PLACED_ODB := $(BUILD)/flow/results/asap7/sce/ci/3_3_place_gp.odb

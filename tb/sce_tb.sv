@@ -32,6 +32,10 @@ module sce_tb;
   localparam logic [15:0] ADDR_MAC_CYCLES = 16'h003C;
   localparam logic [31:0] ID_VALUE = 32'h5CE0_0100 | LANES;
 
+  // control bits
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] FLUSH = 32'h2;
+
   // status bits
   localparam logic [31:0] BUSY = 32'h001;
   localparam logic [31:0] DONE = 32'h002;
@@ -321,6 +325,8 @@ module sce_tb;
   int wgt_arm_count = 0;
   bit act_arm = 1'b0;
   bit wgt_arm = 1'b0;
+  bit act_keep = 1'b0;
+  bit wgt_keep = 1'b0;
   bit act_window = 1'b0;
   bit wgt_window = 1'b0;
   bit job_active = 1'b0;
@@ -362,6 +368,11 @@ module sce_tb;
         act_arm = 1'b0;
         act_index = 0;
         act_count = act_arm_count;
+        if (act_keep && s_act_tvalid && !accepted) begin
+          act_keep = 1'b0;
+          continue;
+        end
+        act_keep = 1'b0;
         s_act_tvalid = 1'b0;
       end
       else if (s_act_tvalid && !accepted) continue;
@@ -395,6 +406,11 @@ module sce_tb;
         wgt_arm = 1'b0;
         wgt_index = 0;
         wgt_count = wgt_arm_count;
+        if (wgt_keep && s_wgt_tvalid && !accepted) begin
+          wgt_keep = 1'b0;
+          continue;
+        end
+        wgt_keep = 1'b0;
         s_wgt_tvalid = 1'b0;
       end
       else if (s_wgt_tvalid && !accepted) continue;
@@ -1196,6 +1212,128 @@ module sce_tb;
     cfg_wait(2);
   endtask
 
+  // a producer cannot take back a beat once tvalid is high, so a core reset in mid-chunk leaves the second beat of an
+  // activation chunk and a weight beat waiting. Software drops them with FLUSH, and a producer that still holds a beat
+  // when the next job opens offers it first instead of withdrawing it
+  task automatic stale_beats_after_reset();
+    logic [31:0] status;
+    logic [131:0] act_left;
+    logic [131:0] wgt_left;
+    int second;
+    int bound;
+    no_stalls();
+    load_case("small");
+    second = 0;
+    while (second < act_total && frame_beats($countones(act_beats[second][31:0])) == 1) second++;
+    second++;
+    if (second >= act_total) fatal("small has no two-beat activation chunk");
+    write_layer_of("small");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    bound = 0;
+    while (act_index < second && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      #(0.05 * core_period);
+      bound++;
+    end
+    if (act_index != second || !s_act_tvalid || !s_wgt_tvalid || wgt_index >= wgt_total)
+      fatal($sformatf("stale beats: no reset point after activation beat %0d (at %0d, weight beat %0d of %0d)", second - 1,
+                      act_index, wgt_index, wgt_total));
+
+    // reset while the second beat of the chunk waits
+    #(0.3 * core_period);
+    core_rst_n = 1'b0;
+    job_active = 1'b0;
+    act_window = 1'b0;
+    wgt_window = 1'b0;
+    arm_out(0);
+    act_count = act_index + 1;
+    wgt_count = wgt_index + 1;
+    act_left = act_beats[act_index];
+    wgt_left = wgt_beats[wgt_index];
+    $display("stale beats: core reset with activation beat %0d and weight beat %0d waiting", act_index, wgt_index);
+    core_wait(20);
+    core_reset_release();
+    wait_core_flag_clear();
+    clear_status();
+    core_wait(50);
+
+    // flush
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    cfg_write(ADDR_CONTROL, FLUSH);
+    bound = 0;
+    while ((act_index < act_count || wgt_index < wgt_count) && bound < 200) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (act_index < act_count || wgt_index < wgt_count)
+      fail($sformatf("stale beats: left beats not taken with FLUSH set (activation %0d, weight %0d)", act_count - act_index,
+                     wgt_count - wgt_index));
+    act_window = 1'b0;
+    wgt_window = 1'b0;
+    cfg_check(ADDR_CONTROL, FLUSH);
+    read_status(status);
+    expect_equal("STATUS after flushing", status, 0);
+
+    // a start is refused while FLUSH is set and in the write that sets it, on a legal layer
+    cfg_write(ADDR_CONTROL, START);
+    read_status(status);
+    expect_equal("STATUS after a start with FLUSH set", status, START_REFUSED);
+    cfg_check(ADDR_CONTROL, 0);
+    cfg_write(ADDR_CONTROL, START | FLUSH);
+    read_status(status);
+    expect_equal("STATUS after a start that sets FLUSH", status, START_REFUSED);
+    cfg_check(ADDR_CONTROL, FLUSH);
+    cfg_write(ADDR_CONTROL, 0);
+    cfg_check(ADDR_CONTROL, 0);
+    clear_status();
+
+    // next job, on a 1x1 layer
+    load_case("short_m5");
+    if (act_index < act_count) begin
+      for (int i = act_total; i > 0; i--) act_beats[i] = act_beats[i - 1];
+      act_beats[0] = act_left;
+      act_total++;
+      act_keep = 1'b1;
+    end
+    if (wgt_index < wgt_count) begin
+      for (int i = wgt_total; i > 0; i--) wgt_beats[i] = wgt_beats[i - 1];
+      wgt_beats[0] = wgt_left;
+      wgt_total++;
+      wgt_keep = 1'b1;
+    end
+    write_layer_of("short_m5");
+    start_job(1'b1, 1'b1);
+
+    // FLUSH set during a job leaves the job alone
+    bound = 0;
+    while (wgt_index == 0 && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    cfg_write(ADDR_CONTROL, FLUSH);
+    finish_job('0, 1'b0);
+    cfg_check(ADDR_CONTROL, FLUSH);
+    cfg_write(ADDR_CONTROL, 0);
+    clear_status();
+    $display("stale beats: next job %s", errors == job_errors ? "pass" : "fail");
+  endtask
+
+  // a core reset pulse shorter than a core_clk period, swept across the arrival of a start's request in the core
+  task automatic short_core_reset_sweep();
+    starts_refused = 0;
+    starts_run = 0;
+    starts_abandoned = 0;
+    no_stalls();
+    load_case("small");
+    write_layer_of("small");
+    clear_status();
+    for (int step = 0; step < 40; step++) reset_around_start(7.0 + 0.35 * step, 0.6);
+    $display("0.6 ns core reset around a start: %0d refused, %0d run after the reset, %0d abandoned", starts_refused,
+             starts_run, starts_abandoned);
+  endtask
+
   task automatic test_core_reset();
     int bound;
     logic [31:0] status;
@@ -1289,6 +1427,61 @@ module sce_tb;
     write_layer_of("small");
     start_job(1'b0, 1'b0);
     finish_job('0, 1'b0);
+
+    short_core_reset_sweep();
+    stale_beats_after_reset();
+  endtask
+
+  // a start written after a cfg reset waits in the crossing while the job that ran through the reset finishes on its
+  // copied layer (K 3), and then runs on the layer written after the reset (K 1)
+  task automatic start_behind_running_job();
+    logic [31:0] status;
+    int bound;
+    no_stalls();
+    load_case("small");
+    write_layer_of("small");
+    clear_status();
+    stream_hold[OUT] = 1'b1;
+    start_job(1'b1, 1'b1);
+    bound = 0;
+    while ((act_window || wgt_window) && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      bound++;
+    end
+    if (act_window || wgt_window) fatal("start behind a running job: inputs of the first job not taken");
+    cfg_reset_assert();
+    cfg_wait(5);
+    cfg_reset_release();
+
+    write_layer_of("short_m5");
+    cfg_write(ADDR_CONTROL, START);
+    read_status(status);
+    expect_equal("STATUS after a start behind the running job", status, BUSY);
+    check_layer_of("short_m5");
+    core_wait(300);
+    stream_hold[OUT] = 1'b0;
+    wait_streams();
+    $display("start behind a running job: first job %s %s", case_name, errors == job_errors ? "pass" : "fail");
+
+    load_case("short_m5");
+    job_errors = errors;
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    arm_out(out_total);
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    last_transfer_cycle = core_cycle;
+    start_cycle = core_cycle;
+    job_active = 1'b1;
+    bound = 0;
+    do begin
+      read_status(status);
+      bound++;
+    end while ((status & DONE) == 0 && bound < 50);
+    expect_equal("STATUS at the DONE of the running job", status & (BUSY | DONE | START_REFUSED | ERROR_BITS), BUSY | DONE);
+    cfg_write(ADDR_STATUS, DONE);
+    finish_job('0, 1'b0);
+    clear_status();
   endtask
 
   task automatic test_cfg_reset();
@@ -1386,6 +1579,7 @@ module sce_tb;
     clear_status();
 
     run_case("small", 1'b0);
+    start_behind_running_job();
   endtask
 
   // layer fields: kernel, stride, width, chunks, rows
@@ -1592,6 +1786,9 @@ module sce_tb;
       end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
+      "stale_beats_after_reset": stale_beats_after_reset();
+      "short_core_reset": short_core_reset_sweep();
+      "start_behind_running_job": start_behind_running_job();
       "registers": test_registers();
       default: fatal($sformatf("unknown test %s", test));
     endcase
