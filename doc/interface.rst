@@ -114,11 +114,31 @@ row has been accepted. Within it, the row scoreboard holds ``s_act_tready`` low
 while the next row has no free slot.
 
 No beat beyond a job's count is accepted on either input. A beat offered outside
-its window waits and is taken as the first beat of the next job.
+its window waits and is taken as the first beat of the next job, unless FLUSH
+drops it.
 
 ``m_out_tready`` may stay low for any time. The engine then stops its steps at
 a pixel boundary once 64 output chunks are stored or reserved, and no result is
 lost.
+
+Flush
+~~~~~
+
+While CONTROL.FLUSH is 1, no job is active and no start request is in the core,
+``s_act_tready`` and ``s_wgt_tready`` are high and every beat offered on either
+input is accepted and dropped. Dropped beats are not framed, and their
+``tlast`` sets no error. A job is active from the start's arrival in the core
+until its last output beat has been accepted. FLUSH set during a job therefore
+acts once the job has ended, and FLUSH set while a start waits acts once the
+job of that start has ended.
+
+A change of FLUSH reaches the stream ports within four ``core_clk`` cycles of
+the ``cfg_clk`` edge at which it is written. A beat offered once ``cfg_ack`` of
+the write that clears FLUSH has been seen is therefore kept for the next job.
+
+After a core reset, software sets FLUSH, lets the producers finish the beats
+that they still offer for the abandoned job, and clears FLUSH before it writes
+the next start.
 
 
 Control port
@@ -151,7 +171,7 @@ Register map
 Address  Name          Access  Reset                  Contents
 =======  ============  ======  =====================  ==========================================
 0x0000   ID            RO      0x5CE0_01xx            identification and LANES
-0x0004   CONTROL       WO      reads 0                job start
+0x0004   CONTROL       mixed   0x0000_0000            job start and stream flush
 0x0008   STATUS        mixed   0x0000_0000            state and sticky events
 0x000C   IRQ_ENABLE    RW      0x0000_0000            interrupt enable for each sticky bit
 0x0010   IN_WIDTH      RW      0                      pixels per input row
@@ -187,17 +207,21 @@ Bits     Value   Meaning
 CONTROL
 ~~~~~~~
 
-=====  ======  ==================================================================
-Bit    Name    Meaning
-=====  ======  ==================================================================
-0      START   writing 1 starts a job with the current layer registers, writing
-               0 does nothing
-=====  ======  ==================================================================
+=====  ======  ======  ==============================================================
+Bit    Name    Access  Meaning
+=====  ======  ======  ==============================================================
+0      START   WO      writing 1 starts a job with the current layer registers,
+                       writing 0 does nothing. Reads 0
+1      FLUSH   RW      1 drops the beats offered on both inputs while no job is active
+                       (see Flush). Every CONTROL write sets it to bit 1 of the data
+=====  ======  ======  ==============================================================
 
 A start is refused, and START_REFUSED set, when BUSY is 1, when CORE_IN_RESET is
-1, or when the layer is illegal by the rules of Sokolovite-SCE specification,
-Legal layers. An illegal layer also sets CONFIG_ERROR, also when the start is
-refused for another reason at the same time.
+1, when FLUSH is 1 before the write or is set by it, or when the layer is
+illegal by the rules of Sokolovite-SCE specification, Legal layers. An illegal
+layer also sets CONFIG_ERROR, also when the start is refused for another reason
+at the same time. A write that clears FLUSH and starts is therefore refused,
+and FLUSH is cleared in a write of its own.
 
 STATUS
 ~~~~~~
@@ -211,8 +235,8 @@ Bit  Name            Access  Set when
 1    DONE            W1C     a job's done reaches the control side
 2    CORE_RESET      W1C     set in every cycle in which CORE_IN_RESET is 1
 3    CORE_IN_RESET   RO      the core-reset flag is set (see Resets)
-4    START_REFUSED   W1C     a start is written while BUSY or CORE_IN_RESET, or with
-                             an illegal layer
+4    START_REFUSED   W1C     a start is written while BUSY, CORE_IN_RESET or FLUSH, or
+                             with FLUSH or an illegal layer
 5    CONFIG_ERROR    W1C     a start is written with an illegal layer
 8    WGT_OVERFLOW    W1C     a weight chunk had more than eight set mask bits
 9    ACC_SATURATED   W1C     an accumulator clipped
@@ -291,6 +315,9 @@ Control access during a job                           Served as at any other tim
 Start while BUSY                                      Refused. START_REFUSED is set and the running job is not
                                                       affected.
 Start while CORE_IN_RESET                             Refused. START_REFUSED is set.
+Start while FLUSH is 1, or in a write that sets it    Refused. START_REFUSED is set.
+FLUSH set during a job, or while a start waits        No effect on that job or the waiting one. Beats are
+                                                      dropped once the job that follows has ended.
 Start with an illegal layer                           Refused. START_REFUSED and CONFIG_ERROR are set.
 Core reset while a start is crossing                  The start is aborted. BUSY clears, CORE_RESET is set, and
                                                       no job runs and no DONE follows.
@@ -333,11 +360,13 @@ Outputs while asserted        ``s_act_tready``, ``s_wgt_tready`` and      ``cfg_
                               asynchronously with the pin                 first ``cfg_clk`` edge
 First cycle after release     the same three outputs low. Both tready     ``cfg_ack`` and ``cfg_irq`` low. A request
                               outputs stay low until a start opens        that is high then, or held through the
-                              their windows, so a beat offered then       reset, is served as a new request
-                              waits. ``m_out_tvalid`` stays low until
-                              a result is ready
+                              their windows or FLUSH drops beats, so a    reset, is served as a new request
+                              beat offered then waits. ``m_out_tvalid``
+                              stays low until a result is ready
 Job                           abandoned. Memory contents undefined,       a running job finishes with its copied
-                              beats in the port FIFOs discarded           layer and its DONE is set after the reset
+                              beats in the port FIFOs discarded. Beats    layer and its DONE is set after the reset
+                              that producers still offer wait for
+                              FLUSH or the next job
 Registers                     control registers kept, STATUS bits         registers 0x0000 to 0x002C return to
                               already set stay set. Counters and          their reset values. Counters kept. Errors
                               per-job errors in the core cleared          of the running job raised before the

@@ -458,6 +458,15 @@ CORE_RESET is set in each cycle, CORE_IN_RESET reads 1, BUSY is cleared, a
 pending start or counter read is aborted, starts are refused and events from
 the core are ignored.
 
+A producer cannot withdraw a beat once its ``tvalid`` is high, so a core reset
+in mid-traffic can leave beats of the abandoned job waiting on both inputs,
+such as the second beat of an activation chunk. The core frames chunks by
+counting beats, and would take such a beat as the start of the next job's
+first chunk. Software therefore sets CONTROL.FLUSH after the reset, which makes
+both inputs accept and drop every beat while no job is active, lets the
+producers finish the beats they hold, and clears FLUSH before the next start.
+The rules are given in Sokolovite-SCE interface, Flush.
+
 A cfg reset alone returns the control registers to their reset values and holds
 ``cfg_ack`` and ``cfg_irq`` low. A running job finishes with its copied
 configuration, and its done reaches the control side after the reset ends.
@@ -487,6 +496,8 @@ Errors                 core to cfg   Four per-job levels, cleared at the start. 
                                      its sticky bit on a rising edge. During a cfg reset the edge
                                      detector follows the level, so no false event follows the reset.
 Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``.
+Flush                  cfg to core   CONTROL.FLUSH. The core drops beats from a register that is set
+                                     only while no job runs and no start request is seen.
 =====================  ============  =================================================================
 
 All crossing paths, and the paths from the reset pins to their synchronizers,

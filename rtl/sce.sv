@@ -39,6 +39,7 @@ module sce #(
     logic                       cfg_reset_n;
 
     logic                       job_start;
+    logic                       flush_active;
     logic [7:0]                 core_in_width;
     logic [6:0]                 core_in_chunks;
     logic [2:0]                 core_kernel;
@@ -137,8 +138,8 @@ module sce #(
     );
 
     // handshake outputs are forced low by the asynchronously asserted reset, not at the next edge
-    assign s_act_tready = act_tready & core_reset_n;
-    assign s_wgt_tready = wgt_tready & core_reset_n;
+    assign s_act_tready = (act_tready | flush_active) & core_reset_n;
+    assign s_wgt_tready = (wgt_tready | flush_active) & core_reset_n;
     assign m_out_tvalid = out_tvalid & core_reset_n;
     assign cfg_ack = cfg_ack_internal & cfg_reset_n;
     assign cfg_irq = cfg_irq_internal & cfg_reset_n;
@@ -163,6 +164,7 @@ module sce #(
         .core_rst_n        (core_reset_n),
         .core_rst_n_pin    (core_rst_n),
         .job_start         (job_start),
+        .flush_active      (flush_active),
         .core_in_width     (core_in_width),
         .core_in_chunks    (core_in_chunks),
         .core_kernel       (core_kernel),
@@ -347,6 +349,7 @@ module sce #(
     always_ff @(posedge core_clk) begin
         if (core_reset_n) begin
             assert (hold_strobes == {LANES{hold_strobes[0]}});
+            assert (!(flush_active && (act_tready || wgt_tready)));
         end
     end
 

@@ -15,6 +15,7 @@ module sce_cfg #(
     input  logic         core_rst_n,
     input  logic         core_rst_n_pin,
     output logic         job_start,
+    output logic         flush_active,
     output logic [7:0]   core_in_width,
     output logic [6:0]   core_in_chunks,
     output logic [2:0]   core_kernel,
@@ -93,6 +94,7 @@ module sce_cfg #(
     logic [4:0]  shift;
     logic [6:0]  threshold;
     logic        busy;
+    logic        flush;
     logic [11:0] sticky;
     logic [11:0] irq_enable;
 
@@ -136,6 +138,7 @@ module sce_cfg #(
     logic        done_pending;
     logic        done_request;
     logic        done_raise;
+    logic        flush_synced;
     logic [31:0] snapshot_cycles;
     logic [31:0] snapshot_macs;
     logic [31:0] snapshot_stalls;
@@ -215,6 +218,13 @@ module sce_cfg #(
         .q     (done_ack_synced)
     );
 
+    sce_sync u_flush_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (flush),
+        .q     (flush_synced)
+    );
+
     // access decode
     assign access = cfg_req & ~cfg_ack;
     assign index = cfg_addr[5:2];
@@ -267,7 +277,7 @@ module sce_cfg #(
     // start
     assign start_idle = ~start_request & ~start_ack_synced;
     assign start_write = control_write & cfg_wdata[0];
-    assign start_refused = start_write & (busy | core_in_reset | ~layer_legal);
+    assign start_refused = start_write & (busy | core_in_reset | ~layer_legal | flush | cfg_wdata[1]);
     assign start_accept = start_write & ~start_refused & start_idle;
 
     // wait states
@@ -369,6 +379,15 @@ module sce_cfg #(
         end
     end
 
+    // flush, written by every CONTROL write
+    always_ff @(posedge cfg_clk) begin
+        if (!cfg_rst_n) begin
+            flush <= 1'b0;
+        end else if (control_write) begin
+            flush <= cfg_wdata[1];
+        end
+    end
+
     always_ff @(posedge cfg_clk) begin
         if (!cfg_rst_n) begin
             irq_enable <= '0;
@@ -439,6 +458,7 @@ module sce_cfg #(
         if (read_access) begin
             case (index)
                 INDEX_ID: read_value = ID_VALUE;
+                INDEX_CONTROL: read_value = {30'd0, flush, 1'b0};
                 INDEX_STATUS: read_value = status_value;
                 INDEX_IRQ_ENABLE: read_value = {20'd0, irq_enable};
                 INDEX_IN_WIDTH: read_value = {24'd0, in_width};
@@ -523,6 +543,16 @@ module sce_cfg #(
         end else begin
             done_pending <= (job_done | done_pending) & ~done_raise;
             done_request <= done_raise | (done_request & ~done_ack_synced);
+        end
+    end
+
+    // Beats are dropped only while no job runs and no start is on its way, so
+    // a job never loses a beat of its own.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            flush_active <= 1'b0;
+        end else begin
+            flush_active <= flush_synced & ~start_request_synced & ~job_busy;
         end
     end
 

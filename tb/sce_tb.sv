@@ -1552,6 +1552,9 @@ module sce_tb;
     read_status(status);
     expect_equal("STATUS after a start behind the job that ran through the cfg reset", status, BUSY);
 
+    // FLUSH set while the start waits drops no beat of the waiting job
+    cfg_write(ADDR_CONTROL, FLUSH);
+
     stream_hold[OUT] = 1'b0;
     wait_streams();
     $display("first job %s across cfg reset: outputs %s", case_name, errors == job_errors ? "pass" : "fail");
@@ -1577,6 +1580,8 @@ module sce_tb;
     expect_equal("STATUS after clearing the DONE of the first job", status & (BUSY | DONE), BUSY);
     finish_job('0, 1'b0);
     clear_status();
+    cfg_check(ADDR_CONTROL, FLUSH);
+    cfg_write(ADDR_CONTROL, 0);
 
     run_case("small", 1'b0);
     start_behind_running_job();
@@ -1648,7 +1653,11 @@ module sce_tb;
       cfg_check(ADDR_IRQ_ENABLE, patterns[p] & STICKY_BITS);
     end
     for (int i = 0; i < 8; i++) cfg_write(layer_address[i], 0);
-    cfg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    cfg_write(ADDR_CONTROL, ~(START | FLUSH));
+    cfg_check(ADDR_CONTROL, 0);
+    cfg_write(ADDR_CONTROL, ~START);
+    cfg_check(ADDR_CONTROL, FLUSH);
+    cfg_write(ADDR_CONTROL, 0);
     cfg_check(ADDR_CONTROL, 0);
     read_status(status);
     expect_equal("STATUS after writing CONTROL without START", status, 0);
