@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -55,6 +55,21 @@ xcheck-bad:
 # synchronizer may do
 async-reads:
 	$(PYTHON) scripts/async_reads.py
+
+# the check must reject a copy of the RTL whose control logic reads the flag
+# directly, and exit 1 for it (2 means that it could not run)
+async-reads-bad:
+	rm -rf $(BUILD)/async-reads-bad
+	mkdir -p $(BUILD)/async-reads-bad/rtl
+	cp rtl/*.sv $(BUILD)/async-reads-bad/rtl/
+	sed -i 's/? core_rst_n_pin : core_rst_n_synced;/? core_rst_n_pin : core_rst_n_flag;/' $(BUILD)/async-reads-bad/rtl/sce_cfg.sv
+	grep -q '? core_rst_n_pin : core_rst_n_flag;' $(BUILD)/async-reads-bad/rtl/sce_cfg.sv
+	status=0; $(PYTHON) scripts/async_reads.py --rtl $(BUILD)/async-reads-bad/rtl --out $(BUILD)/async-reads-bad/out || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "async-reads-bad: the check failed as expected"; \
+	else \
+		echo "async-reads-bad: the check ended with $$status, not with a finding"; exit 1; \
+	fi
 
 # placed databases against the constraints and taps, and the floorplan rules
 CI_PLACED_ODB := $(BUILD)/flow/results/asap7/sce/ci/3_3_place_gp.odb

@@ -12,10 +12,20 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``cfg_clk`` are asynchronous, and the block assumes no phase
-or frequency relation between them. Their periods are given in Sokolovite-SCE
+relation between them. Their periods are given in Sokolovite-SCE
 specification, Clocks. Every crossing is synchronized inside the block, so the
 chip constrains no path between the two. In scan shift both clock pins are
 driven at the shift period and keep their names.
+
+The ``cfg_clk`` period must be more than four ``core_clk`` periods (10 ns
+against 1 ns in the specification). After a core reset the core takes a start
+only in a cycle in which it sees the control side's reset flag released and
+the start request low. Both arrive through two-stage synchronizers with a
+cycle of uncertainty each, and a new request can rise one ``cfg_clk`` period
+after the release, which needs more than two ``core_clk`` periods. A change of
+CONTROL.FLUSH reaches the stream ports within four ``core_clk`` cycles, and a
+beat offered once ``cfg_ack`` of the write that clears it has been seen is kept
+only with more than four.
 
 Each clock has its own tree inside the block. The port budgets below count from
 the mean clock arrival at the block's registers, so the chip balances its clock

@@ -315,6 +315,9 @@ Control access during a job                           Served as at any other tim
 Start while BUSY                                      Refused. START_REFUSED is set and the running job is not
                                                       affected.
 Start while CORE_IN_RESET                             Refused. START_REFUSED is set.
+Start in the first cycles of a core reset, before     Accepted (BUSY reads 1), then aborted when the flag
+CORE_IN_RESET reads 1                                 arrives. BUSY clears, CORE_RESET is set, and no job runs
+                                                      and no DONE follows.
 Start while FLUSH is 1, or in a write that sets it    Refused. START_REFUSED is set.
 FLUSH set during a job, or while a start waits        No effect on that job or the waiting one. Beats are
                                                       dropped once the job that follows has ended.
@@ -329,7 +332,9 @@ Weight beat outside the weight phase                  Not accepted (``s_wgt_trea
 Activation beat outside the activation window         Not accepted. It waits for the next job.
 Set and clear of a STATUS bit in the same cycle       The set wins and the bit reads 1.
 Read of a counter while CORE_IN_RESET is 1            Answered with 0 at once.
-Counter read pending when a core reset arrives        Aborted and answered with 0.
+Counter read pending when a core reset arrives        Answered with 0 when the flag arrives. A read that the
+                                                      core answered before its reset returns that snapshot
+                                                      if the answer reaches the control side first.
 Counter read in the cycle of a job start              The snapshot is taken before or after the clear. The
                                                       order is free.
 Done or core error while CORE_IN_RESET is 1           Ignored.
@@ -373,10 +378,13 @@ Registers                     control registers kept, STATUS bits         regist
                                                                           release are not reported
 Control side                  the core-reset flag is set with the pin     BUSY reads 0
                               and released at the second ``cfg_clk``
-                              edge with the pin high. While it is set,
-                              CORE_IN_RESET reads 1, CORE_RESET is set,
-                              BUSY is 0, starts are refused and counter
-                              reads answer 0
+                              edge with the pin high. The control
+                              logic sees it through a synchronizer,
+                              from the second or third edge after the
+                              pin falls to the fourth edge with the
+                              pin high. Meanwhile CORE_IN_RESET reads
+                              1, CORE_RESET is set, BUSY is 0, starts
+                              are refused and counter reads answer 0
 ============================  ==========================================  ==========================================
 
 No transfer completes on a stream at a ``core_clk`` edge while ``core_rst_n``
@@ -390,4 +398,5 @@ When both resets are released together, as at power-on, CORE_RESET may read 1
 after the cfg release, because the flag can still be set then. Software clears
 it before enabling its interrupt.
 
-With ``test_mode`` at 1 the reset pins act directly, without the synchronizers.
+With ``test_mode`` at 1 the reset pins act directly, without the synchronizers,
+and the control logic reads ``core_rst_n`` directly as the flag.

@@ -453,10 +453,20 @@ A core reset alone abandons the job. The memories' contents become undefined,
 the stream handshakes go low, and the core's counters and per-job errors are
 cleared. The control registers keep their values. A flag in the cfg domain is
 set asynchronously by ``core_rst_n`` and released on ``cfg_clk``, so even a
-pulse shorter than a ``cfg_clk`` period is seen. While the flag is set,
+pulse shorter than a ``cfg_clk`` period is seen. The flag changes between
+``cfg_clk`` edges, and control flip-flops that sampled it directly could each
+take a different edge for its arrival. The control logic therefore reads it
+only through a two-stage ``sce_sync``, and sees it two ``cfg_clk`` edges after
+it is set and after it is released. While the control logic sees the flag,
 CORE_RESET is set in each cycle, CORE_IN_RESET reads 1, BUSY is cleared, a
 pending start or counter read is aborted, starts are refused and events from
 the core are ignored.
+
+A start accepted in the two cycles before the flag arrives is aborted with the
+others. A short core reset can end before the request of such a start reaches
+the core, so after its own reset the core takes a request only once it has
+seen the flag set and then released, with the request low. This needs a
+``cfg_clk`` period of more than two ``core_clk`` periods.
 
 A producer cannot withdraw a beat once its ``tvalid`` is high, so a core reset
 in mid-traffic can leave beats of the abandoned job waiting on both inputs,
@@ -486,8 +496,9 @@ Crossing               Direction     Scheme
 =====================  ============  =================================================================
 Start                  cfg to core   4-phase request and acknowledge. The layer registers are held while
                                      the request is up and copied into core registers that have no
-                                     reset. The core takes a request only after it has seen the
-                                     request low once since its own reset.
+                                     reset. After its own reset the core takes a request only once it
+                                     has seen the core reset flag set and released on the control side
+                                     and the request low after that.
 Done                   core to cfg   4-phase. The core's request stays up until acknowledged, so a done
                                      is not lost across a cfg reset.
 Counter read           both ways     4-phase. The core captures all four counters into snapshot
@@ -495,7 +506,10 @@ Counter read           both ways     4-phase. The core captures all four counter
 Errors                 core to cfg   Four per-job levels, cleared at the start. The control side sets
                                      its sticky bit on a rising edge. During a cfg reset the edge
                                      detector follows the level, so no false event follows the reset.
-Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``.
+Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``,
+                                     read by the control logic only through an ``sce_sync`` on
+                                     ``cfg_clk``. In test mode the control logic reads the pin.
+Flag release           cfg to core   The synchronized flag, for the start's check above.
 Flush                  cfg to core   CONTROL.FLUSH. The core drops beats from a register that is set
                                      only while no job runs and no start request is seen.
 =====================  ============  =================================================================

@@ -69,6 +69,8 @@ module sce_cfg #(
     localparam logic [6:0] CHUNK_LIMIT_K5 = 7'(256 / (PASSES * 25));
     localparam logic [6:0] CHUNK_LIMIT_K7 = 7'(256 / (PASSES * 49));
 
+    logic        core_rst_n_flag;
+    logic        core_rst_n_synced;
     logic        core_rst_n_cfg;
     logic        core_in_reset;
 
@@ -127,6 +129,8 @@ module sce_cfg #(
     logic [31:0] read_value;
 
     logic        start_request_synced;
+    logic        flag_released;
+    logic        flag_seen;
     logic        start_armed;
     logic        start_ack;
     logic        start_take;
@@ -155,9 +159,21 @@ module sce_cfg #(
         .clk       (cfg_clk),
         .rst_n_pin (core_rst_n_pin),
         .test_mode (test_mode),
-        .rst_n_out (core_rst_n_cfg)
+        .rst_n_out (core_rst_n_flag)
     );
 
+    // The flag is set between cfg_clk edges, so only this synchronizer samples
+    // it. Control flip-flops that read it directly could disagree on the edge
+    // at which it arrived.
+    sce_sync u_core_reset_flag_sync (
+        .clk   (cfg_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n_flag),
+        .q     (core_rst_n_synced)
+    );
+
+    // scan test drives the flag straight from the pin
+    assign core_rst_n_cfg = test_mode ? core_rst_n_pin : core_rst_n_synced;
     assign core_in_reset = ~core_rst_n_cfg;
 
     // core to cfg synchronizers
@@ -223,6 +239,13 @@ module sce_cfg #(
         .rst_n (1'b1),
         .d     (flush),
         .q     (flush_synced)
+    );
+
+    sce_sync u_flag_release_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n_synced),
+        .q     (flag_released)
     );
 
     // access decode
@@ -490,12 +513,22 @@ module sce_cfg #(
     // core side of the start crossing
     // A request is taken only after it has been seen low since the core
     // reset, so a request left over from before the reset never starts a job.
-    // It also waits until the previous done has been handed over, so that done
-    // reaches the cfg side ahead of this start's acknowledge.
+    // That low must also follow the flag's set and release on the cfg side,
+    // which aborts any start written before the flag reached it. It also waits
+    // until the previous done has been handed over, so that done reaches the
+    // cfg side ahead of this start's acknowledge.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            flag_seen <= 1'b0;
+        end else if (!flag_released) begin
+            flag_seen <= 1'b1;
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             start_armed <= 1'b0;
-        end else if (!start_request_synced) begin
+        end else if (!start_request_synced && flag_seen && flag_released) begin
             start_armed <= 1'b1;
         end
     end

@@ -1090,9 +1090,11 @@ module sce_tb;
   endtask
 
   // phases of the core reset run, each a reset in mid-traffic
+  // the flag reaches STATUS through a synchronizer, so the read is sampled at the fourth cfg_clk edge after the fall
   task automatic core_reset_checks(input bit refused_start, input string next_case);
     logic [31:0] status;
     logic [31:0] value;
+    cfg_wait(2);
     read_status(status);
     if ((status & (CORE_IN_RESET | CORE_RESET)) != (CORE_IN_RESET | CORE_RESET))
       fail($sformatf("STATUS 0x%08h during core reset lacks CORE_IN_RESET and CORE_RESET", status));
@@ -1407,6 +1409,7 @@ module sce_tb;
     load_case("small");
     arm_act(act_total);
     arm_wgt(wgt_total);
+    cfg_wait(2);
     read_status(status);
     if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after a 5 ns core reset lacks CORE_RESET", status));
     wait_core_flag_clear();
