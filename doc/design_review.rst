@@ -9,6 +9,11 @@ shown, each with a failing case, and the architecture was changed for each.
 Two further points were raised and left as they were, for the reasons given.
 Sokolovite-SCE specification carries every fix.
 
+A second reading of the architecture raised four control and reset cases
+(rows 14 to 17). Each held against the architecture as written and was tried
+on the RTL as built. Two needed an RTL change, and the other two were already
+handled by the RTL and are now stated in the specification.
+
 Testbench runs are named by their plusargs (``tb/sce_tb.sv``). Results of the
 first full pass are those of run r05 in ``runs/``.
 
@@ -142,6 +147,56 @@ first full pass are those of run r05 in ``runs/``.
      - No change, because every output is requantized. The specification
        states the legal layer range for each ``LANES``.
      - ``test=registers`` (each legality rule refused with CONFIG_ERROR)
+   * - 14
+     - A core reset arrives between the two beats of a 20-value activation
+       chunk. The producer must keep the second beat offered, and the next
+       job takes it as the first beat of a chunk, so four values are read as
+       a mask and every later chunk is misframed. A weight beat left the same
+       way becomes the next job's first weight chunk.
+     - Wrong results or hang
+     - CONTROL.FLUSH. While it is set and no job is active or waiting in the
+       core, both inputs accept and drop every beat, unframed. A start is
+       refused while FLUSH is set and in the write that sets it.
+     - ``test=core_reset`` (``test=stale_beats_after_reset`` alone), which
+       failed before the change with misframed outputs and a hang. ``sce``
+       assertion that flushing and an open input window never meet.
+   * - 15
+     - A cfg reset hits a job with K = 3. Software writes K = 1 and a start
+       after the reset. If the core took the start, the running job's copy of
+       the layer would change in mid-row.
+     - Wrong results
+     - No RTL change. The core holds a request while a job runs and until
+       its done has been handed over, and copies the layer registers only
+       when it takes the request. The specification now says so under
+       Resets.
+     - ``test=cfg_reset`` (``test=start_behind_running_job`` alone), which
+       passed before and after
+   * - 16
+     - The core-reset flag is set between ``cfg_clk`` edges and fed 62
+       control flip-flops directly (``cfg_ack``, ``cfg_rdata``, BUSY, the
+       crossing requests, the sticky bits). Near an edge they can disagree
+       about its arrival, so a counter read can be acknowledged while the
+       state that waits for it misses the flag.
+     - Hang or torn read
+     - The flag passes a two-stage ``sce_sync`` before any control logic,
+       which sees a core reset two edges later. A start accepted in those
+       cycles is aborted when the flag arrives. To keep a short core reset
+       from letting it run, the core takes a request after its own reset
+       only once it has seen the flag set and released and the request low.
+       The ``cfg_clk`` period must exceed two ``core_clk`` periods.
+     - ``make async-reads`` (62 flip-flops before, only the synchronizer's
+       first stage after) and ``make async-reads-bad``. Without the core's
+       wait, the sweep of row 17 runs aborted jobs.
+   * - 17
+     - A 0.6 ns core reset just after a start's request rises clears the
+       core's request synchronizer. The core sees the request low and then
+       high, and runs a job that the control side reports as aborted.
+     - Wrong results
+     - No RTL change. The core's request synchronizers have no reset, so
+       after its reset the core sees the request still high and waits for it
+       to fall.
+     - ``test=core_reset`` (``test=short_core_reset`` alone: 40 offsets
+       around the request's arrival), which passed before and after
 
 The runs ``test=backpressure`` and ``test=saturation`` cover rules of the
 specification (output backpressure, accumulator saturation) that no finding

@@ -479,7 +479,11 @@ The rules are given in Sokolovite-SCE interface, Flush.
 
 A cfg reset alone returns the control registers to their reset values and holds
 ``cfg_ack`` and ``cfg_irq`` low. A running job finishes with its copied
-configuration, and its done reaches the control side after the reset ends.
+configuration, and its done reaches the control side after the reset ends. A
+start written after the reset is accepted (BUSY reads 1) and waits in the start
+crossing until that done has been handed over. The running job's copied
+configuration is therefore never replaced under it, and the new layer
+registers are copied only when the waiting job starts.
 
 The outcome at each port, and in the first cycle after each reset, is given in
 Sokolovite-SCE interface, Resets.
@@ -498,7 +502,8 @@ Start                  cfg to core   4-phase request and acknowledge. The layer 
                                      the request is up and copied into core registers that have no
                                      reset. After its own reset the core takes a request only once it
                                      has seen the core reset flag set and released on the control side
-                                     and the request low after that.
+                                     and the request low after that. It holds a request while a job
+                                     runs and until the job's done has been handed over.
 Done                   core to cfg   4-phase. The core's request stays up until acknowledged, so a done
                                      is not lost across a cfg reset.
 Counter read           both ways     4-phase. The core captures all four counters into snapshot
@@ -741,10 +746,15 @@ each rail.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit f3609e6, the last change to ``rtl/``, and run
-r05 implements it. Any later RTL change needs a reason from a report, a review
-or a failing test, and is recorded with that reason. Coverage of the RTL (90%
-of lines and branches) is checked in CI together with the mutant draw.
+The RTL was frozen as of commit f3609e6, and run r05 implements that RTL. Any
+later RTL change needs a reason from a report, a review or a failing test, and
+is recorded with that reason. Coverage of the RTL (90% of lines and branches)
+is checked in CI together with the mutant draw.
+
+Two changes have been made since, each for a failing case of the design review
+(Sokolovite-SCE design review, rows 14 and 16): the stream flush
+(CONTROL.FLUSH) and the synchronizer on the core reset flag, with the core's
+wait for the flag's release. No run record implements them yet.
 
 
 Test cases
@@ -800,3 +810,10 @@ reviewed (Sokolovite-SCE design review).
   per-job level. A bit cleared during a job is not set again by a second error
   of the same kind in that job.
 * Reads of the core counters while the core is in reset answer 0.
+* CONTROL.FLUSH drops the beats that producers still offer after a core reset
+  (Sokolovite-SCE design review, row 14).
+* The control logic reads the core reset flag through a synchronizer, and after
+  its own reset the core waits for the flag's release before it takes a start
+  (row 16).
+* The core's request synchronizers have no reset (row 17), and a start written
+  after a cfg reset waits in the crossing behind the running job (row 15).

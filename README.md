@@ -2,7 +2,7 @@
 
 The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activations and weights arrive on 128-bit AXI4-Stream ports as 32-channel chunks, each an occupancy mask followed by the nonzero values. Eight lanes AND the two masks, locate every matched pair by prefix counts and multiply two pairs a cycle into saturating 24-bit accumulators, so the engine peaks at 16 matched multiply-accumulates a cycle. Two requantizers, ReLU and a magnitude threshold produce the output chunks, which leave on a third stream. The block is implemented flat on ASAP7 at 1.0 GHz with 17 fakeram macros, through OpenROAD-flow-scripts with the project's own floorplan, power-grid, scan and report hooks.
 
-**The block is not signed off.** The first full pass (run r05) routes the block to GDS with no router violation, and `signoff run signoff/sce.toml` on it passes 24 checks and fails four: static IR drop (8.35% against 3%), DRC (two rules broken by the power grid's stacked vias), clock-pin slew at the typical corner (106.6 ps against 60 ps on 72 of 8,820 pins) and structure (48 unread input bits, since listed). Every failing item stands in `signoff/pending` with its figure and cause.
+**The block is not signed off.** The first full pass (run r05) routes the block to GDS with no router violation, and `signoff run signoff/sce.toml` on it passes 24 checks and fails four: static IR drop (8.35% against 3%), DRC (two rules broken by the power grid's stacked vias), clock-pin slew at the typical corner (106.6 ps against 60 ps on 72 of 8,820 pins) and structure (48 unread input bits, since listed). Every failing item stands in `signoff/pending` with its figure and cause. Run r05 predates the RTL change for the review cases described under RTL freeze.
 
 ![Routed block (r05)](runs/img/r05_final.png)
 
@@ -34,7 +34,9 @@ CI (`.ci/run`) was rehearsed on a clean clone of commit 3d757ce with an empty HO
 
 ## RTL freeze
 
-The RTL is frozen as of commit f3609e6, the last change to `rtl/`, which r05 implements. From here an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the mutant check (`make function`).
+The RTL was frozen as of commit f3609e6, which r05 implements. From there an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI with the mutant check (`make function`).
+
+The RTL has changed once since, for two failing cases of the review (rows 14 and 16 of the design review): the stream flush (CONTROL.FLUSH) and the synchronizer on the core-reset flag, with the core's wait for the flag's release. Synthesis of the changed RTL gives 65,094 cells, against 64,381 for the r05 RTL in the same run conditions (4 threads, this machine's tools) and 64,364 recorded at r05. The nine added flip-flops and their gates account for little of the difference, and the rest is the mapper's spread over the datapath. The changed RTL has not been placed or routed, so every layout and sign-off figure in this README is r05's and predates the change. The sign-off's crossings check, run on the synthesized netlist in place of the routed one, passes on the new RTL as it does on the old, where it did not see the 62 direct reads of the flag that `make async-reads` lists.
 
 ## Closed and open
 
@@ -54,7 +56,7 @@ Open items and known weaknesses:
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
-- Four control and reset cases raised against the specification are not yet settled on this branch: a leftover stream beat after a core reset in mid-row, a start written during a running job after a cfg reset, the core-reset flag read by control flip-flops between cfg_clk edges, and a short core reset that lets the aborted start through. Work on their tests and fixes is in progress and has not landed.
+- Four control and reset cases from a second reading of the architecture are settled (review rows 14 to 17). A stream beat left on an input by a core reset is dropped with the new CONTROL.FLUSH before the next start (`test=stale_beats_after_reset` failed before the change). The core-reset flag now reaches the control logic through a synchronizer, and after its reset the core waits for the flag's release before it takes a start (`make async-reads`: 62 flip-flops read the flag directly before, none after). A start after a cfg reset waits behind the running job, and a 0.6 ns core reset lets no aborted start through, as the RTL already did (`test=start_behind_running_job`, `test=short_core_reset`). These RTL changes are synthesized but not yet placed, routed or signed off, and the block now needs a `cfg_clk` period of more than four `core_clk` periods.
 - The scan shift simulation checks each chain's continuity, length and inversion, not the order of its flip-flops, and has no timing (shift timing is sign-off's shift mode).
 
 ## The project's own checks
@@ -66,6 +68,7 @@ Open items and known weaknesses:
 | Reference model self-test | `make model` | a copy of the model with the requantizer's rounding term dropped (4 failures), made once while the model was written |
 | Generated cases equal their generator's output | `make cases-check` | a changed digit in one case and a deleted file, made once |
 | Four-state reset simulation (Icarus) | `make xcheck` | `make xcheck-bad`, in CI: a copy of the RTL with the first cfg reset removed |
+| No control flip-flop samples the asynchronously set core-reset flag, only its synchronizer (Yosys netlist of the RTL) | `make async-reads` | `make async-reads-bad`, in CI: a copy of the RTL whose control logic reads the flag directly (62 flip-flops) |
 | Floorplan and scan rules | `make check-floorplan` (CI: `check-floorplan-ci`) | `make check-floorplan-bad`, in CI: `tests/cases/floorplan_bad/` (R90 and off-grid macros, a flip-flop and rows in the keep-out, wrong pin edges, M9 allowed) |
 | Scan shift simulation through all 16 chains of the routed netlist (Icarus, cells from the kit's Liberty) | `make scan-shift` | `make scan-shift-bad`: a copy of the netlist with one chain cut, one with an SI moved to another chain, and a chain report with one length off by one |
 | SLVT share, utilization, layer RC against extraction, correlation of the 500 worst setup paths, stage margins of the 200 worst endpoints | `make own-checks` | `make own-checks-bad`: an SLVT copy of the placed block, a 50% utilization limit, an M3 table 10% high, an estimate from a table 1.5 times the platform's, and the SLVT copy as the placement stage |
@@ -83,6 +86,7 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants` | the testbench, then the mutant check |
 | `make xcheck` | the four-state reset simulation in Icarus |
+| `make async-reads`, `async-reads-bad` | the check that only the synchronizer samples the core-reset flag, and its bad input |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow by stage, in `build/flow/`, each with its timing report and layout picture in the flow's reports |
 | `make flow-eco` | the clock-slew change on the routed block, as the flow variant `eco` |
 | `make flow-handoff` | the abstract and the SS, TT and FF timing models of the routed block (`HANDOFF_VARIANT`, `eco` by default) |
