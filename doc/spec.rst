@@ -453,14 +453,37 @@ A core reset alone abandons the job. The memories' contents become undefined,
 the stream handshakes go low, and the core's counters and per-job errors are
 cleared. The control registers keep their values. A flag in the cfg domain is
 set asynchronously by ``core_rst_n`` and released on ``cfg_clk``, so even a
-pulse shorter than a ``cfg_clk`` period is seen. While the flag is set,
+pulse shorter than a ``cfg_clk`` period is seen. The flag changes between
+``cfg_clk`` edges, and control flip-flops that sampled it directly could each
+take a different edge for its arrival. The control logic therefore reads it
+only through a two-stage ``sce_sync``, and sees it two ``cfg_clk`` edges after
+it is set and after it is released. While the control logic sees the flag,
 CORE_RESET is set in each cycle, CORE_IN_RESET reads 1, BUSY is cleared, a
 pending start or counter read is aborted, starts are refused and events from
 the core are ignored.
 
+A start accepted in the two cycles before the flag arrives is aborted with the
+others. A short core reset can end before the request of such a start reaches
+the core, so after its own reset the core takes a request only once it has
+seen the flag set and then released, with the request low. This needs a
+``cfg_clk`` period of more than two ``core_clk`` periods.
+
+A producer cannot withdraw a beat once its ``tvalid`` is high, so a core reset
+in mid-traffic can leave beats of the abandoned job waiting on both inputs,
+such as the second beat of an activation chunk. The core frames chunks by
+counting beats, and would take such a beat as the start of the next job's
+first chunk. Software therefore sets CONTROL.FLUSH after the reset, which makes
+both inputs accept and drop every beat while no job is active, lets the
+producers finish the beats they hold, and clears FLUSH before the next start.
+The rules are given in Sokolovite-SCE interface, Flush.
+
 A cfg reset alone returns the control registers to their reset values and holds
 ``cfg_ack`` and ``cfg_irq`` low. A running job finishes with its copied
-configuration, and its done reaches the control side after the reset ends.
+configuration, and its done reaches the control side after the reset ends. A
+start written after the reset is accepted (BUSY reads 1) and waits in the start
+crossing until that done has been handed over. The running job's copied
+configuration is therefore never replaced under it, and the new layer
+registers are copied only when the waiting job starts.
 
 The outcome at each port, and in the first cycle after each reset, is given in
 Sokolovite-SCE interface, Resets.
@@ -477,8 +500,10 @@ Crossing               Direction     Scheme
 =====================  ============  =================================================================
 Start                  cfg to core   4-phase request and acknowledge. The layer registers are held while
                                      the request is up and copied into core registers that have no
-                                     reset. The core takes a request only after it has seen the
-                                     request low once since its own reset.
+                                     reset. After its own reset the core takes a request only once it
+                                     has seen the core reset flag set and released on the control side
+                                     and the request low after that. It holds a request while a job
+                                     runs and until the job's done has been handed over.
 Done                   core to cfg   4-phase. The core's request stays up until acknowledged, so a done
                                      is not lost across a cfg reset.
 Counter read           both ways     4-phase. The core captures all four counters into snapshot
@@ -486,7 +511,12 @@ Counter read           both ways     4-phase. The core captures all four counter
 Errors                 core to cfg   Four per-job levels, cleared at the start. The control side sets
                                      its sticky bit on a rising edge. During a cfg reset the edge
                                      detector follows the level, so no false event follows the reset.
-Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``.
+Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``,
+                                     read by the control logic only through an ``sce_sync`` on
+                                     ``cfg_clk``. In test mode the control logic reads the pin.
+Flag release           cfg to core   The synchronized flag, for the start's check above.
+Flush                  cfg to core   CONTROL.FLUSH. The core drops beats from a register that is set
+                                     only while no job runs and no start request is seen.
 =====================  ============  =================================================================
 
 All crossing paths, and the paths from the reset pins to their synchronizers,
@@ -737,10 +767,15 @@ each rail.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit f3609e6, the last change to ``rtl/``, and run
-r05 implements it. Any later RTL change needs a reason from a report, a review
-or a failing test, and is recorded with that reason. Coverage of the RTL (90%
-of lines and branches) is checked in CI together with the mutant draw.
+The RTL was frozen as of commit f3609e6, and run r05 implements that RTL. Any
+later RTL change needs a reason from a report, a review or a failing test, and
+is recorded with that reason. Coverage of the RTL (90% of lines and branches)
+is checked in CI together with the mutant draw.
+
+Two changes have been made since, each for a failing case of the design review
+(Sokolovite-SCE design review, rows 14 and 16): the stream flush
+(CONTROL.FLUSH) and the synchronizer on the core reset flag, with the core's
+wait for the flag's release. No run record implements them yet.
 
 
 Test cases
@@ -796,3 +831,10 @@ reviewed (Sokolovite-SCE design review).
   per-job level. A bit cleared during a job is not set again by a second error
   of the same kind in that job.
 * Reads of the core counters while the core is in reset answer 0.
+* CONTROL.FLUSH drops the beats that producers still offer after a core reset
+  (Sokolovite-SCE design review, row 14).
+* The control logic reads the core reset flag through a synchronizer, and after
+  its own reset the core waits for the flag's release before it takes a start
+  (row 16).
+* The core's request synchronizers have no reset (row 17), and a start written
+  after a cfg reset waits in the crossing behind the running job (row 15).

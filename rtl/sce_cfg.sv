@@ -15,6 +15,7 @@ module sce_cfg #(
     input  logic         core_rst_n,
     input  logic         core_rst_n_pin,
     output logic         job_start,
+    output logic         flush_active,
     output logic [7:0]   core_in_width,
     output logic [6:0]   core_in_chunks,
     output logic [2:0]   core_kernel,
@@ -68,6 +69,8 @@ module sce_cfg #(
     localparam logic [6:0] CHUNK_LIMIT_K5 = 7'(256 / (PASSES * 25));
     localparam logic [6:0] CHUNK_LIMIT_K7 = 7'(256 / (PASSES * 49));
 
+    logic        core_rst_n_flag;
+    logic        core_rst_n_synced;
     logic        core_rst_n_cfg;
     logic        core_in_reset;
 
@@ -93,6 +96,7 @@ module sce_cfg #(
     logic [4:0]  shift;
     logic [6:0]  threshold;
     logic        busy;
+    logic        flush;
     logic [11:0] sticky;
     logic [11:0] irq_enable;
 
@@ -125,6 +129,8 @@ module sce_cfg #(
     logic [31:0] read_value;
 
     logic        start_request_synced;
+    logic        flag_released;
+    logic        flag_seen;
     logic        start_armed;
     logic        start_ack;
     logic        start_take;
@@ -136,6 +142,7 @@ module sce_cfg #(
     logic        done_pending;
     logic        done_request;
     logic        done_raise;
+    logic        flush_synced;
     logic [31:0] snapshot_cycles;
     logic [31:0] snapshot_macs;
     logic [31:0] snapshot_stalls;
@@ -152,9 +159,21 @@ module sce_cfg #(
         .clk       (cfg_clk),
         .rst_n_pin (core_rst_n_pin),
         .test_mode (test_mode),
-        .rst_n_out (core_rst_n_cfg)
+        .rst_n_out (core_rst_n_flag)
     );
 
+    // The flag is set between cfg_clk edges, so only this synchronizer samples
+    // it. Control flip-flops that read it directly could disagree on the edge
+    // at which it arrived.
+    sce_sync u_core_reset_flag_sync (
+        .clk   (cfg_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n_flag),
+        .q     (core_rst_n_synced)
+    );
+
+    // scan test drives the flag straight from the pin
+    assign core_rst_n_cfg = test_mode ? core_rst_n_pin : core_rst_n_synced;
     assign core_in_reset = ~core_rst_n_cfg;
 
     // core to cfg synchronizers
@@ -215,6 +234,20 @@ module sce_cfg #(
         .q     (done_ack_synced)
     );
 
+    sce_sync u_flush_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (flush),
+        .q     (flush_synced)
+    );
+
+    sce_sync u_flag_release_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n_synced),
+        .q     (flag_released)
+    );
+
     // access decode
     assign access = cfg_req & ~cfg_ack;
     assign index = cfg_addr[5:2];
@@ -267,7 +300,7 @@ module sce_cfg #(
     // start
     assign start_idle = ~start_request & ~start_ack_synced;
     assign start_write = control_write & cfg_wdata[0];
-    assign start_refused = start_write & (busy | core_in_reset | ~layer_legal);
+    assign start_refused = start_write & (busy | core_in_reset | ~layer_legal | flush | cfg_wdata[1]);
     assign start_accept = start_write & ~start_refused & start_idle;
 
     // wait states
@@ -369,6 +402,15 @@ module sce_cfg #(
         end
     end
 
+    // flush, written by every CONTROL write
+    always_ff @(posedge cfg_clk) begin
+        if (!cfg_rst_n) begin
+            flush <= 1'b0;
+        end else if (control_write) begin
+            flush <= cfg_wdata[1];
+        end
+    end
+
     always_ff @(posedge cfg_clk) begin
         if (!cfg_rst_n) begin
             irq_enable <= '0;
@@ -439,6 +481,7 @@ module sce_cfg #(
         if (read_access) begin
             case (index)
                 INDEX_ID: read_value = ID_VALUE;
+                INDEX_CONTROL: read_value = {30'd0, flush, 1'b0};
                 INDEX_STATUS: read_value = status_value;
                 INDEX_IRQ_ENABLE: read_value = {20'd0, irq_enable};
                 INDEX_IN_WIDTH: read_value = {24'd0, in_width};
@@ -470,12 +513,22 @@ module sce_cfg #(
     // core side of the start crossing
     // A request is taken only after it has been seen low since the core
     // reset, so a request left over from before the reset never starts a job.
-    // It also waits until the previous done has been handed over, so that done
-    // reaches the cfg side ahead of this start's acknowledge.
+    // That low must also follow the flag's set and release on the cfg side,
+    // which aborts any start written before the flag reached it. It also waits
+    // until the previous done has been handed over, so that done reaches the
+    // cfg side ahead of this start's acknowledge.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            flag_seen <= 1'b0;
+        end else if (!flag_released) begin
+            flag_seen <= 1'b1;
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             start_armed <= 1'b0;
-        end else if (!start_request_synced) begin
+        end else if (!start_request_synced && flag_seen && flag_released) begin
             start_armed <= 1'b1;
         end
     end
@@ -523,6 +576,16 @@ module sce_cfg #(
         end else begin
             done_pending <= (job_done | done_pending) & ~done_raise;
             done_request <= done_raise | (done_request & ~done_ack_synced);
+        end
+    end
+
+    // Beats are dropped only while no job runs and no start is on its way, so
+    // a job never loses a beat of its own.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            flush_active <= 1'b0;
+        end else begin
+            flush_active <= flush_synced & ~start_request_synced & ~job_busy;
         end
     end
 
