@@ -44,10 +44,10 @@ Closed: the specification, interface and review table (`doc/`), the bit-exact mo
 
 Open items and known weaknesses:
 
-- Static IR drop is 8.35% on VDD against 3% (r05). The drop is 45 to 58 mV in the rows between the south macros and 10 to 15 mV elsewhere. The M8 mesh reaches the M5 straps only through M5-M8 stacked vias, and there are no M7 straps. The branch `grid-m7` rebuilds the grid with M7 straps (0.544 um at 10.8 um) joined to M6 and M8. On the r05 placement, OpenROAD's own analysis (90 mW, without the stated SRAM power) gives 1.04% for that grid against 5.15% for the r05 grid, and the kit's deck on the grid alone shows neither grid rule. It adds V6.M7.AUX.2 markers, a class of rule that the r05 grid breaks on other layers too (V4.M5, V5.M6, V7.M8), which sign-off does not judge on those layers; whether it judges V6.M7 is not yet known.
+- Static IR drop is 8.35% on VDD against 3% (r05). The drop is 45 to 58 mV in the rows between the south macros and 10 to 15 mV elsewhere, because the M8 mesh reaches the M5 straps only through M5-M8 stacked vias. The flow now builds the grid with M7 straps (0.544 um at 10.8 um) joined to M6 and M8 (Sokolovite-SCE specification, Power grid). On the r05 placement, OpenROAD's own analysis (90 mW, without the stated SRAM power) gave 1.04% for that grid against 5.15% for the r05 grid. The run that implements it, r07, is under way and not yet recorded.
 - The same stacked vias break two DRC rules (M6.W.2, the M6 landing is 1.5 um tall against 640 nm, and V7.M7.EN.1). Holding the stack to 8 rows clears M6.W.2 in a trial on the floorplan, at the cost of more resistance.
-- Clock-pin slew at TT is 106.6 ps on 72 pins: the SRAM clock pins (25 fF each) share leaf buffers with registers, and some cfg_clk leaves span up to 97 um. A scripted change on the routed block (`make flow-eco`) gives each SRAM its own clock buffer and splits the long leaves, but its detailed route stopped after 90 minutes on DRT-1231 at pins of untouched nets (r06). The same separation now sits in the clock-tree hook of the flow branch `grid-m7`, which is not yet run to GDS.
-- The layer RC table, the path correlation and the stage margins miss their targets (see the table). The platform's table lies 8 to 14% above extraction on most layers. The branch `grid-m7` takes a project table (`flow/tech/layer_rc.tcl`) whose M2 to M6 capacitance is fitted to r05's extraction, but it has not yet been measured on a routed block.
+- Clock-pin slew at TT is 106.6 ps on 72 pins (r05): the SRAM clock pins (25 fF each) share leaf buffers with registers, and some cfg_clk leaves span up to 97 um. A scripted change on the routed block stopped after 90 minutes on DRT-1231 at pins of untouched nets (r06). The clock-tree stage now gives each SRAM its own leaf buffer and splits leaves that span more than 40 um, ahead of repair, and the routed-block script is gone. Run r07 is the first to carry it.
+- The layer RC table, the path correlation and the stage margins miss their targets at r05 (see the table). The platform's table lies 8 to 14% above extraction on most layers. The flow now loads a project table (`flow/tech/layer_rc.tcl`) whose M2 to M6 capacitance is fitted to r05's extraction. It has not yet been measured on a routed block.
 - The clock tree is the tree builder's own H-tree from the west pin, not a designed trunk to the lane row. The 109 clock gates sit on a first-level tree of their own, and the register tree is delayed by four `BUFx16f` to match, so registers see about 430 ps of insertion at SS.
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
@@ -88,8 +88,7 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make async-reads`, `async-reads-bad` | the check that only the synchronizer samples the core-reset flag, and its bad input |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow by stage, in `build/flow/`, each with its timing report and layout picture in the flow's reports |
-| `make flow-eco` | the clock-slew change on the routed block, as the flow variant `eco` |
-| `make flow-handoff` | the abstract and the SS, TT and FF timing models of the routed block (`HANDOFF_VARIANT`, `eco` by default) |
+| `make flow-handoff` | the abstract and the SS, TT and FF timing models of the routed block (`HANDOFF_VARIANT`, `base` by default) |
 | `make flow-ci` | synthesis through global placement with the landing checks |
 | `make check-floorplan` | the floorplan and scan rule script on the placed block |
 | `make function` | the bench, coverage and mutant checks, as CI runs them |
