@@ -66,7 +66,7 @@ define flow_report
 		|| { echo "flow: the $(1) picture failed, see $(FLOW_LOGS)/$(1)_picture.log"; exit 1; }
 endef
 
-.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-handoff flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
+.PHONY: flow-yosys flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-handoff flow-cells flow-ci ci-checks check-floorplan check-floorplan-bad
 
 flow-yosys:
 	@mkdir -p $(FLOW_STAMPS)
@@ -102,6 +102,14 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(call flow_stage,final,$(FINAL_INPUTS),6_final.gds,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
 	$(call flow_report,6_final,final,$(ORFS_BACKEND))
+
+# slew repair on the routed block, as its own variant
+ECO_INPUTS = $(FLOW_STAMPS)/final $(FLOW_DIR)/eco/repair_slew.tcl $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/report/report.tcl
+flow-eco: flow-final
+	$(call flow_stage,eco,$(ECO_INPUTS),../eco/6_final.gds,run RUN_SCRIPT=$(FLOW_DIR)/eco/repair_slew.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds FLOW_VARIANT=eco,$(HOLD_DONT_USE),$(NUM_CORES),SCE_ECO_FROM=$(FLOW_RESULTS) SCE_FLOW_DIR=$(FLOW_DIR) $(ORFS_BACKEND))
+	@SCE_REPORT_STAGE=6_final $(ORFS_BACKEND) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null 2>&1 \
+		&& cat $(FLOW_WORK)/reports/asap7/sce/eco/6_final_summary.rpt \
+		|| { echo "flow: the eco report failed"; exit 1; }
 
 # hand-off views of the signed-off variant: the abstract, and a timing model
 # for each corner from a session of its own

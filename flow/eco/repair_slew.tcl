@@ -1,0 +1,83 @@
+# The routed block breaks the 320 ps slew limit after extraction on two
+# high-fanout repair nets (106 and 94 loads) and a hold buffer's long output,
+# which the estimate before routing kept just under it. repair_design runs
+# again on the extracted parasitics, and only the nets that it changes are
+# routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SCE_ECO_FROM)/6_final.odb
+read_sdc $::env(SCE_ECO_FROM)/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(SCE_FLOW_DIR)/tech/routing_layers.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SCE_ECO_FROM)/6_final.spef
+}
+
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# state before repair
+set before_nets [dict create]
+foreach net [$block getNets] {
+    dict set before_nets [$net getName] [net_pins $net]
+}
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+report_check_types -max_slew -violators
+
+global_route -start_incremental
+remove_fillers
+repair_design -slew_margin 10 -verbose
+
+# cells that repair added or resized move, the rest stay
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        incr changed_cells
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# nets whose pins changed lose their wires and are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $changed_cells cells added or resized, $rerouted nets to route"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+    utl::error FLW 941 "eco: nets are left unrouted"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
