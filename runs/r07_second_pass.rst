@@ -148,8 +148,10 @@ fitted layer table, which lowers the estimated wire capacitance, caused the
 difference was not checked. ``flow/eco/repair_slew.tcl`` (``make flow-eco``) runs
 repair_design again on the routed block with its extracted parasitics, which
 found 15 nets and resized 8 cells and inserted 17 buffers, then reroutes the 34
-nets whose pins changed. Its detailed route was still running when this record
-was written, so its result is not recorded here.
+nets whose pins changed. Its detailed route went over the whole die again (991
+violations after the first pass, against 21,566 for the full route) and was
+still running when this record was written, so its result is not recorded
+here.
 
 The project's own checks on the same database:
 
@@ -170,7 +172,14 @@ The project's own checks on the same database:
    floorplan and scan rules: all PASS; the chain rule rejects a broken chain
 
 The signal line compares the unassigned-wire value, which stayed at the
-platform's, with every signal net. The hand-off views were written from this
+platform's, with every signal net.
+
+``make own-checks-bad`` first let two of its bad inputs through (the M3 table
+10% high and the table 1.5 times the platform's). The design settings now
+export ``LAYER_PARASITICS_FILE``, and that replaced the bad tables, which the
+script passed in the same variable. The bad tables now come in
+``SCE_OWN_LAYER_RC``, which the timing and layer scripts read first, and all
+its bad inputs are rejected again. The hand-off views were written from this
 database (``make flow-handoff``).
 
 Not run: a DRC run of the whole die, and the sign-off on the result of

@@ -215,11 +215,11 @@ bad() {
 
     # M3 capacitance and resistance 10% above the platform's
     bad_rc_table "$out/bad/setRC_m3.tcl" 1.10 M3
-    expect_fail layer_rc_M3 env LAYER_PARASITICS_FILE="$out/bad/setRC_m3.tcl" "${self[@]}" layer_rc "$final"
+    expect_fail layer_rc_M3 env SCE_OWN_LAYER_RC="$out/bad/setRC_m3.tcl" "${self[@]}" layer_rc "$final"
 
     # estimate from a table 1.5 times the platform's on every routing layer
     bad_rc_table "$out/bad/setRC_scaled.tcl" 1.5 "M2 M3 M4 M5 M6 M7"
-    expect_fail correlation_p95 env LAYER_PARASITICS_FILE="$out/bad/setRC_scaled.tcl" "${self[@]}" correlation "$final"
+    expect_fail correlation_p95 env SCE_OWN_LAYER_RC="$out/bad/setRC_scaled.tcl" "${self[@]}" correlation "$final"
 
     expect_fail stage_margins_place env SCE_OWN_PLACE_DB="$swapped" "${self[@]}" stage_margins "$results"
 }

@@ -26,7 +26,11 @@ if {[setting SCE_OWN_PROPAGATED 0]} {
 }
 
 # parasitics
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+# The design settings export LAYER_PARASITICS_FILE over the environment, so
+# a bad input's table comes in SCE_OWN_LAYER_RC.
+if {[env_var_exists_and_non_empty SCE_OWN_LAYER_RC]} {
+    source $::env(SCE_OWN_LAYER_RC)
+} elseif {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
