@@ -149,9 +149,11 @@ Hand-off views
 The Makefile builds every view from the final routed database
 (``make flow-handoff``). Each timing model is written in a session of its own,
 with only that corner's Liberty loaded, from the functional constraints
-without the ports' driving cell. At r05 the clock-to-output of ``m_out_tvalid``
-reads 567 ps at SS, 415 ps at TT and 330 ps at FF. Netlists, parasitics and layouts are build outputs and are
-not kept in the repository.
+without the ports' driving cell. At r07 the rising clock-to-output of
+``m_out_tvalid`` at the table's smallest load reads 669 ps at SS, 504 ps at TT
+and 410 ps at FF. The r05 views gave 567, 415 and 330 ps, and the difference
+has not yet been traced. Netlists, parasitics and layouts are build outputs and
+are not kept in the repository.
 
 ==========  ==========================================================================
 View        Contents
