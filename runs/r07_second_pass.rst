@@ -149,9 +149,9 @@ difference was not checked. ``flow/eco/repair_slew.tcl`` (``make flow-eco``) run
 repair_design again on the routed block with its extracted parasitics, which
 found 15 nets and resized 8 cells and inserted 17 buffers, then reroutes the 34
 nets whose pins changed. Its detailed route went over the whole die again (991
-violations after the first pass, against 21,566 for the full route) and was
-still running when this record was written, so its result is not recorded
-here.
+violations after the first pass, 699 in the third, against 21,566 for the full
+route) and was stopped after 62 minutes in that third pass to land this
+record, so no result of it exists yet.
 
 The project's own checks on the same database:
 

@@ -31,7 +31,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins) use OpenRCX extraction at SS as sign-off's stand-in.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit cbf053b with an empty HOME: 11 passed, 0 failed, in 17.2 minutes on 8 threads while a flow run shared the machine (flow through global placement 627 s, the bench, coverage and mutants 245 s).
+CI (`.ci/run`) was rehearsed on a clean clone of commit c9c2ad6 with an empty HOME: 11 passed, 0 failed, in 17.8 minutes on 8 threads while a flow run shared the machine (flow through global placement 664 s, the bench, coverage and mutants 253 s).
 
 ## RTL freeze
 
@@ -45,7 +45,7 @@ Closed: the specification, interface and review table (`doc/`), the bit-exact mo
 
 Open items and known weaknesses:
 
-- Data-pin slew after extraction is over the 320 ps Liberty limit on 48 to 62 pins a corner (r07, worst 373.6 ps at SS). The loads of two repair nets with 106 and 94 loads, and the long outputs of two hold buffers, were held under the limit on the estimate before routing. `make flow-eco` (`flow/eco/repair_slew.tcl`) runs repair_design again on the extracted block, routes only the nets that it changes and writes the variant `eco`. It was started on r07 and had not finished when this was written, so it is not signed off.
+- Data-pin slew after extraction is over the 320 ps Liberty limit on 48 to 62 pins a corner (r07, worst 373.6 ps at SS). The loads of two repair nets with 106 and 94 loads, and the long outputs of two hold buffers, were held under the limit on the estimate before routing. `make flow-eco` (`flow/eco/repair_slew.tcl`) runs repair_design again on the extracted block, routes only the nets that it changes and writes the variant `eco`. It was started on r07 and stopped in its third router pass (699 violations, after 62 minutes) to land r07's record, so it has no result yet.
 - Clock-pin slew at TT is 73.9 ps on 6 of 8,829 pins (r07), against 106.6 ps on 72 pins at r05. The clock-tree stage now gives each SRAM clock pin a leaf buffer of its own and splits leaves whose sinks span more than 40 um (58 buffers at r07). The worst remaining pin is a cfg_clk register (`u_cfg.scale[14]`), and the six pins have not yet been traced to their leaves.
 - The project's layer table (`flow/tech/layer_rc.tcl`, M2 to M6 capacitance fitted to r05's extraction) brings every measured layer within 5% and the path correlation within its targets at r07. The unassigned-wire value, which the flow uses before global route and which was left at the platform's, lies 5.7% above extraction, and M7 carries too little signal wire to measure. The stage margins still miss (8, 24 and 92 of 200 endpoints outside at placement, clock tree and global route). The estimate's launch latency at the startpoints is 39.9 ps above extraction on average, while the data paths agree within 2.7%.
 - The clock tree is the tree builder's own H-tree from the west pin, not a designed trunk to the lane row. The 109 clock gates sit on a first-level tree of their own, and the register tree is delayed by four `BUFx16f` to match, so registers see about 430 ps of insertion at SS.
