@@ -78,3 +78,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_matched_macs_per_cycle"
 min = 15.5
+
+# outline fixed at RTL freeze: 54% starting utilization at 1.5:1
+# (die 247.644 x 167.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41460
