@@ -17,6 +17,7 @@ export SCE_SCAN_PORT_BUFFER = $(PORT_BUFFER)
 export SCE_SCAN_TIE = $(TIE_LOW)
 export PRE_CTS_TCL = $(SCE_FLOW_DIR)/cts/pre_cts.tcl
 export POST_CTS_TCL = $(SCE_FLOW_DIR)/cts/post_cts.tcl
+export SCE_CLOCK_ROOT = $(CLOCK_ROOT_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
 	-buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER)

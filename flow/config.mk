@@ -47,8 +47,9 @@ export TIEHI_CELL_AND_PORT = $(TIE_HIGH)
 export TIELO_CELL_AND_PORT = $(TIE_LOW)
 
 # floorplan
-export SCE_UTILIZATION = 0.54
-export SCE_ASPECT = 1.5
+# The core outline is fixed (Sokolovite-SCE specification, Floorplan, Outline).
+export SCE_CORE_WIDTH = 243.324
+export SCE_CORE_HEIGHT = 163.080
 export SCE_CHANNEL = 8.0
 export SCE_KEEPOUT_WIDTH = 0.20
 export SCE_KEEPOUT_HEIGHT = 0.30
@@ -66,6 +67,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
+# Electrical repair aims 20% inside the slew and capacitance limits, which
+# covers the estimate's error on the nets that failed after extraction in r07,
+# and bounds fanout at 32.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export PRE_RESIZE_TCL = $(SCE_FLOW_DIR)/place/limits.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCE_FLOW_DIR)/place/connect.tcl
 export POST_RESIZE_TCL = $(SCE_FLOW_DIR)/place/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SCE_FLOW_DIR)/place/connect.tcl

@@ -70,29 +70,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization
-# The outline is sized for the target on the synthesized netlist with its scan
-# twins. Placement only adds port, repair and tie cells, so the placed figure
-# may lie one point below and four points above the target.
+# outline
+# The core is fixed in the settings. Placement only adds port, repair and tie
+# cells, so utilization is reported here and judged by its own check.
 set problems {}
 if {[catch {
-    set target [expr {100.0 * [setting SCE_UTILIZATION]}]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name size} [list SCE_CORE_WIDTH $core_width SCE_CORE_HEIGHT $core_height] {
+        set expected [expr {round([setting $name] * $dbu)}]
+        if {$size != $expected} {
+            lappend problems [format "core %s %.3f um, settings %.3f um" [string tolower [string range $name 9 end]] [expr {double($size) / $dbu}] [setting $name]]
+        }
+    }
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set utilization [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]
-    if {$utilization < $target - 1.0 || $utilization > $target + 4.0} {
-        lappend problems [format "%.1f%% of the core, target %.0f%% (-1/+4 points)" $utilization $target]
-    } else {
-        puts [format "utilization: %.1f%% (target %.0f%%)" $utilization $target]
-    }
+    puts [format "outline: core %.3f x %.3f um, %.1f%% utilization" [expr {double($core_width) / $dbu}] \
+        [expr {double($core_height) / $dbu}] [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]]
 } message]} {
     lappend problems $message
 }
-rule "utilization" $problems
+rule "outline" $problems
 
 # keep-out
 # South-east corner, a fraction of the core's width and height. Nothing of the

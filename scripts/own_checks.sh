@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
 # commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
-# correlation ODB, stage_margins RESULTS, all RESULTS, bad RESULTS
+# correlation ODB, stage_margins RESULTS, clock_tree RESULTS, all RESULTS,
+# bad RESULTS
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -17,6 +18,7 @@ threads=4
 time_limit=${SCE_OWN_TIME_LIMIT:-5400}
 
 failed=0
+flow_settings=()
 
 fail() {
     echo "FAIL $1"
@@ -27,7 +29,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock tree): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -80,7 +82,7 @@ run_flow() {
     shift 2
     local log=$out/logs/$name.log
     env "$@" timeout "$time_limit" make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" \
-        WORK_HOME="$out/orfs" FLOW_VARIANT=base NUM_CORES=$threads \
+        WORK_HOME="$out/orfs" FLOW_VARIANT=base NUM_CORES=$threads "${flow_settings[@]}" \
         run RUN_SCRIPT="$scripts/$script" RUN_LOG_NAME_STEM="$name" > "$log" 2>&1
     report "$name" $? "$log"
 }
@@ -139,6 +141,24 @@ correlation() {
     python3 "$scripts/own_compare.py" correlation "$out/timing/correlation_extracted.tsv" \
         "$out/timing/correlation_estimated.tsv" > "$log" 2>&1
     report correlation $? "$log"
+}
+
+# insertion and skew at SS and FF, on the tree stage's placement estimate and
+# on the extracted final block
+clock_tree() {
+    local results=$1
+    local cts=$results/4_cts.odb final=$results/6_final.odb stem=$extracted/6_final
+    local corner
+    need "$cts" "$final" "$root/flow/cts/clock_targets.txt" || return 1
+    extract "$final" || return 1
+    for corner in WC BC; do
+        flow_settings=(CORNER=$corner)
+        run_flow "clock_tree_cts_$corner" own_clock_tree.tcl SCE_OWN_DB="$cts" \
+            SCE_OWN_CLOCK_TARGETS="$root/flow/cts/clock_targets.txt"
+        run_flow "clock_tree_final_$corner" own_clock_tree.tcl SCE_OWN_DB="$final" SCE_OWN_SPEF="$stem.spef" \
+            SCE_OWN_CLOCK_TARGETS="$root/flow/cts/clock_targets.txt"
+    done
+    flow_settings=()
 }
 
 # Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
@@ -226,7 +246,7 @@ bad() {
 
 command=${1:-}
 if [ -z "$command" ] || [ -z "${2:-}" ]; then
-    sed -n '2,4p' "$0" | sed 's/^# //'
+    sed -n '2,5p' "$0" | sed 's/^# //'
     exit 2
 fi
 argument=$(realpath -m "$2")
@@ -241,12 +261,14 @@ case $command in
     layer_rc) layer_rc "$argument" ;;
     correlation) correlation "$argument" ;;
     stage_margins) stage_margins "$argument" ;;
+    clock_tree) clock_tree "$argument" ;;
     all)
         slvt_share "$argument/6_final.odb"
         utilization "$argument/6_final.odb"
         layer_rc "$argument/6_final.odb"
         correlation "$argument/6_final.odb"
         stage_margins "$argument"
+        clock_tree "$argument"
         ;;
     bad) bad "$argument" ;;
     *)

@@ -74,6 +74,7 @@ separate_clock_leaves 40.0
 set ::clock_tree_built 1
 source $::env(SCE_FUNC_SDC)
 source $::env(SCE_FLOW_SCAN_SDC)
+source $::env(SCE_FLOW_DIR)/sdc/sce_flow_limits.sdc
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_clock_skew
@@ -83,7 +84,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair and legalize
+# Hold buffers are placed at the driver and can be left driving a long wire,
+# so the electrical repair runs again after them.
 repair_timing_helper
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_connect
 estimate_parasitics -placement

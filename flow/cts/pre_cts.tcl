@@ -14,7 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: [llength $sce_macro_clocks] macro clock pins held off the tree"
 
-# clock wires
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
-# M4 and M5 (19 ohm/um on M5).
-set_wire_rc -clock -layer M5
+source $::env(SCE_FLOW_DIR)/cts/clock_design.tcl

@@ -25,9 +25,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(SCE_UTILIZATION)}]
-set width [expr {sqrt($core_area * $::env(SCE_ASPECT))}]
-set height [expr {$core_area / $width}]
+
+# The outline was fixed at the RTL freeze, so a netlist change moves the
+# utilization and never the outline.
+set width $::env(SCE_CORE_WIDTH)
+set height $::env(SCE_CORE_HEIGHT)
 
 # The north row holds the weight value and mask macros in facing pairs, each
 # width and channel rounded up to whole sites. If the outline leaves less than
@@ -48,16 +50,14 @@ set channel [expr {ceil($::env(SCE_CHANNEL) / $site_width) * $site_width}]
 set north_row [expr {$north_row + ($north_macros + 1) / 2 * $channel}]
 set least_width [expr {$north_row + $::env(SCE_WEST_STRIP)}]
 if {$width < $least_width} {
-    puts [format "outline: %.3f um leaves too little west of the north row, widened to %.3f um" $width $least_width]
-    set width $least_width
-    set height [expr {$core_area / $width}]
+    utl::error FLW 931 [format "outline: %.3f um leaves too little west of the north row, which needs %.3f um" $width $least_width]
 }
 
 # placement grid
 # The core origin sits on both the row grid (0.27 um) and the M4 track grid
 # (0.048 um), so that macros placed on rows also have their pins on tracks.
-# Such macro origins fall on a coarser lattice, and the height is moved by up
-# to four rows to bring the north row within one row of the top edge.
+# Such macro origins fall on a coarser lattice, and the fixed height must
+# bring the north row within one row of the top edge.
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set lattice $row_height
 while {abs($lattice / $m4_pitch - round($lattice / $m4_pitch)) > 1e-6} {
@@ -71,16 +71,11 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
-set rows [expr {round($height / $row_height)}]
-set best_gap $lattice
-foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
-    set candidate [expr {($rows + $shift) * $row_height}]
-    set gap [expr {fmod($candidate - $north_height, $lattice)}]
-    if {$gap < $best_gap - 1e-6} {
-        set best_gap $gap
-        set height $candidate
-    }
+set sites [expr {$width / $site_width}]
+set rows [expr {$height / $row_height}]
+set gap [expr {fmod($height - $north_height, $lattice)}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 || $gap > $row_height + 1e-6} {
+    utl::error FLW 932 [format "outline: %.3f x %.3f um is off the placement grid or leaves %.3f um above the north row" $width $height $gap]
 }
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

@@ -1,5 +1,6 @@
 # flow settings that let signals route up to M9
-export SCE_UTILIZATION = 0.54
+export SCE_CORE_WIDTH = 243.324
+export SCE_CORE_HEIGHT = 163.080
 export SCE_CHANNEL = 8.0
 export SCE_KEEPOUT_WIDTH = 0.20
 export SCE_KEEPOUT_HEIGHT = 0.30

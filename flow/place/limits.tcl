@@ -1,0 +1,1 @@
+source $::env(SCE_FLOW_DIR)/sdc/sce_flow_limits.sdc
