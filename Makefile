@@ -95,7 +95,8 @@ check-floorplan-ci:
 	bash scripts/check_floorplan.sh $(CI_LEGAL_ODB) flow/config.mk
 
 # scan shift through every chain of a netlist, and its rejection of broken chains
-SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/sce/base/6_final.v
+SIGNOFF_VARIANT ?= eco
+SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/sce/$(SIGNOFF_VARIANT)/6_final.v
 SCAN_REPORT ?= $(BUILD)/flow/reports/asap7/sce/base/scan_chains.rpt
 
 scan-shift:
@@ -109,7 +110,7 @@ scan-shift-bad:
 # rejection of bad inputs: an SLVT copy of the placed block, a 50% utilization
 # limit, an M3 table 10% high, an estimate from a table 1.5 times the
 # platform's, and the SLVT copy as the placement stage
-OWN_RESULTS ?= $(BUILD)/flow/results/asap7/sce/base
+OWN_RESULTS ?= $(BUILD)/flow/results/asap7/sce/$(SIGNOFF_VARIANT)
 OWN_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
 
 own-checks:
@@ -136,9 +137,9 @@ check-floorplan-chain-bad:
 		echo "check-floorplan-chain-bad: the chain rule passed a broken chain"; exit 1; \
 	fi
 
-# the level from a clean checkout: the flow to GDS, the sign-off run, and the
-# project's own checks on the result
-signoff: flow-final
+# the level from a clean checkout: the flow to GDS and its slew repair, the
+# sign-off run, and the project's own checks on the result
+signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	for target in check-floorplan-final check-floorplan-chain-bad scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \

@@ -527,7 +527,8 @@ Clock gates
 
 ``sce_clock_gate`` is a latch-based gate (the enable is latched while the clock
 is low, ORed with the test enable), mapped by the flow to
-``ICGx1_ASAP7_75t_R``. Gates cover each lane's datapath registers, the
+``ICGx1_ASAP7_75t_R`` and copied and resized at the clock tree (Clock
+distribution). Gates cover each lane's datapath registers, the
 fetch's capture and common activation registers, the requantizers' arithmetic
 registers, and the packer's assembly and beat registers. Control and valid
 bits stay on the free clock. The test enable of the gates is ``scan_en``, so
@@ -664,31 +665,81 @@ M5 straps through one via layer at a time. A stacked M5 to M8 via would land a
 are given cut pitches of 78 nm and 114 nm, because the default arrays place the
 cuts closer than the kit's spacing rules allow.
 
-Clock tree
-~~~~~~~~~~
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-``core_clk`` enters on the west edge at mid-height and ``cfg_clk`` on the south
-edge. Each is built as a tree of its own by the flow's tree builder from a
-``BUFx16f`` root at the pin, with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT)
-buffers, sink clustering by region and a non-default rule (double spacing) on
-the upper half of the levels. The clock wires are estimated at the M5
-resistance, since the tree is routed on M4 and above, rather than at the
-platform's 51 ohm/um. The clock gates are the sinks of their own first-level
-tree, clocked early by the depth of the tree below them, so an enable path
-has the period less that depth (about 240 ps at SS).
+``core_clk`` enters on the west edge at mid-height, 104 um from the centre of
+its sinks, which lies over the lanes. The flow builds the distribution in
+three parts (``flow/cts/clock_design.tcl``, ahead of the tree builder):
+
+* A trunk of two ``BUFx16f`` root buffers on the straight line from the pin to
+  that centre, at most 60 um apart.
+* The clock gates, copied so that each copy drives at most 24 registers within
+  30 um directly, and placed at the centre of its registers. A copy drives no
+  tree of its own and is sized by its load (``ICGx2``, ``ICGx3`` or ``ICGx4``,
+  LVT). The 109 gates of the netlist become about 470.
+* The tree builder's H-tree below the trunk, with ``BUFx4``, ``BUFx8`` and
+  ``BUFx12`` (LVT), sink clustering by region and a non-default rule (double
+  spacing) on the upper half of the levels. Its sinks are the gate copies and
+  the ungated registers, which it balances as two groups.
+
+``cfg_clk`` enters on the south edge and gets a small tree of its own, built
+by the same script and never by the tree builder. Leaf buffers (``BUFx8``)
+drive at most 16 registers within 25 um, and each level above (``BUFx12``)
+takes at most four buffers of the level below, up to a single root. Every
+register sits at the same depth.
 
 The macros' clock pins are taken off the clock net before the tree is built and
 joined to the nearest leaf net of the ungated ``core_clk`` tree after it, so
-each macro is clocked with the registers around it rather than on a tree of its
-own. Each macro clock pin (25 fF) then gets a leaf buffer of its own, a copy of
-that leaf's buffer on the same parent net, and every leaf net whose sinks span
-more than 40 um is split by a second copy that takes the farther half of them.
-Both keep the clock-pin slew at TT under its 60 ps limit without adding a
-level. The constraints are then read again with the tree built, so that the
-port budgets count from the tree's mean arrival, and setup and hold are
-repaired at SS and FF. A buffered trunk from the pin to the centre of the lane
-row, with the leaves below it, is not built. The builder's tree reaches every
-region from the pin directly.
+each macro is clocked with the registers around it. Each macro clock pin
+(25 fF) then gets a leaf buffer of its own, a copy of that leaf's buffer on the
+same parent net, and every buffered leaf net whose sinks span more than 40 um
+is split by a second copy that takes the farther half of them. Both keep the
+clock-pin slew at TT under its 60 ps limit without adding a level. The
+constraints are then read again with the tree built, so that the port budgets
+count from the tree's mean arrival, and setup and hold are repaired at SS and
+FF.
+
+Clock wires are estimated at the mean OpenRCX figure of the clock nets of run
+r07 (51.2 ohm/um and 0.148 fF/um, vias included), which the builder also uses
+to size its levels.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The targets follow from the stage count. The stage delays are those of the
+trial tree on the r07 placement (run r08 in ``runs/``), about 37 ps for a
+loaded ``BUFx12`` or ``BUFx16f`` level at SS and 60% of that at FF.
+
+=================================  =============  =======================================
+Part of a ``core_clk`` path        SS             Basis
+=================================  =============  =======================================
+pin transition                     30 ps          port driving cell
+trunk, two stages                  80 ps          52 um each, 10 ps of wire and the buffer
+builder's root and levels          150 to 220 ps  four to six levels
+leaf buffer or gate copy           35 to 50 ps    ``BUFx8`` with 10 loads, ``ICGx4`` with 24
+insertion                          295 to 380 ps  sum
+=================================  =============  =======================================
+
+The skew is one level of depth between the gate copies and the ungated
+leaves, plus the wire differences within a level, about 80 ps at SS. The
+``cfg_clk`` tree has four levels below its pin, so its insertion is 4 x 37 ps
+plus the pin and the wire to the root. Its skew comes from wire length alone.
+
+==========  ======  ===================  ============
+Clock       Corner  Insertion            Skew
+==========  ======  ===================  ============
+core_clk    SS      260 to 400 ps        at most 80 ps
+core_clk    FF      150 to 250 ps        at most 50 ps
+cfg_clk     SS      120 to 260 ps        at most 60 ps
+cfg_clk     FF      70 to 160 ps         at most 40 ps
+==========  ======  ===================  ============
+
+Insertion is the clock arrival at the clock pins of the flip-flops and macros,
+and skew is the latest less the earliest of them in one clock. ``make
+own-checks`` measures both at the tree stage (placement estimate) and on the
+extracted final block, against ``flow/cts/clock_targets.txt``, which holds this
+table.
 
 Scan stitching
 ~~~~~~~~~~~~~~

@@ -91,6 +91,11 @@ flow-place: flow-global-place
 flow-cts: flow-place
 	$(call flow_stage,cts,$(CTS_INPUTS),4_cts.odb,do-4_1_cts do-4_cts,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
 	$(call flow_report,4_cts,cts,$(ORFS_BACKEND))
+	@SCE_CLOCK_PICTURE_ODB=$(FLOW_RESULTS)/4_cts.odb SCE_CLOCK_PICTURE_SVG=$(FLOW_REPORTS)/4_cts_clock.svg \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/report/clock_picture.tcl > $(FLOW_LOGS)/4_cts_clock_picture.log 2>&1 \
+		&& convert $(FLOW_REPORTS)/4_cts_clock.svg -resize 800x -colors 64 $(FLOW_REPORTS)/4_cts_clock.png \
+		&& echo "flow: clock tree picture in $(FLOW_REPORTS)/4_cts_clock.png" \
+		|| { echo "flow: the clock tree picture failed, see $(FLOW_LOGS)/4_cts_clock_picture.log"; exit 1; }
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
@@ -107,13 +112,14 @@ flow-final: flow-route
 ECO_INPUTS = $(FLOW_STAMPS)/final $(FLOW_DIR)/eco/repair_slew.tcl $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/report/report.tcl
 flow-eco: flow-final
 	$(call flow_stage,eco,$(ECO_INPUTS),../eco/6_final.gds,run RUN_SCRIPT=$(FLOW_DIR)/eco/repair_slew.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds FLOW_VARIANT=eco,$(HOLD_DONT_USE),$(NUM_CORES),SCE_ECO_FROM=$(FLOW_RESULTS) SCE_FLOW_DIR=$(FLOW_DIR) $(ORFS_BACKEND))
+	@for stage in 3_place 4_1_cts 4_cts 5_1_grt; do ln -f $(FLOW_RESULTS)/$$stage.odb $(FLOW_WORK)/results/asap7/sce/eco/$$stage.odb || exit 1; done
 	@SCE_REPORT_STAGE=6_final $(ORFS_BACKEND) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null 2>&1 \
 		&& cat $(FLOW_WORK)/reports/asap7/sce/eco/6_final_summary.rpt \
 		|| { echo "flow: the eco report failed"; exit 1; }
 
 # hand-off views of the signed-off variant: the abstract, and a timing model
 # for each corner from a session of its own
-HANDOFF_VARIANT ?= base
+HANDOFF_VARIANT ?= eco
 
 flow-handoff:
 	@for corner in slow typical fast; do \

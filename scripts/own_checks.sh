@@ -29,7 +29,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock tree): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -149,14 +149,15 @@ clock_tree() {
     local results=$1
     local cts=$results/4_cts.odb final=$results/6_final.odb stem=$extracted/6_final
     local corner
-    need "$cts" "$final" "$root/flow/cts/clock_targets.txt" || return 1
+    local targets=${SCE_OWN_CLOCK_TARGETS_FILE:-$root/flow/cts/clock_targets.txt}
+    need "$cts" "$final" "$targets" || return 1
     extract "$final" || return 1
     for corner in WC BC; do
         flow_settings=(CORNER=$corner)
         run_flow "clock_tree_cts_$corner" own_clock_tree.tcl SCE_OWN_DB="$cts" \
-            SCE_OWN_CLOCK_TARGETS="$root/flow/cts/clock_targets.txt"
+            SCE_OWN_CLOCK_TARGETS="$targets"
         run_flow "clock_tree_final_$corner" own_clock_tree.tcl SCE_OWN_DB="$final" SCE_OWN_SPEF="$stem.spef" \
-            SCE_OWN_CLOCK_TARGETS="$root/flow/cts/clock_targets.txt"
+            SCE_OWN_CLOCK_TARGETS="$targets"
     done
     flow_settings=()
 }
@@ -242,6 +243,10 @@ bad() {
     expect_fail correlation_p95 env SCE_OWN_LAYER_RC="$out/bad/setRC_scaled.tcl" "${self[@]}" correlation "$final"
 
     expect_fail stage_margins_place env SCE_OWN_PLACE_DB="$swapped" "${self[@]}" stage_margins "$results"
+
+    # targets that no tree can meet
+    printf 'core_clk SS 0 1000 1\ncore_clk FF 0 1000 1\ncfg_clk SS 0 1000 1\ncfg_clk FF 0 1000 1\n' > "$out/bad/clock_targets.txt"
+    expect_fail clock_tree env SCE_OWN_CLOCK_TARGETS_FILE="$out/bad/clock_targets.txt" "${self[@]}" clock_tree "$results"
 }
 
 command=${1:-}

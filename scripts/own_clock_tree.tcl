@@ -34,14 +34,14 @@ foreach clock {core_clk cfg_clk} {
         if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] < 0} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || ![string is double $arrival]} {
-            puts "FAIL clock tree: no arrival at [get_full_name $pin]"
+            puts "FAIL clock_tree no arrival at [get_full_name $pin]"
             set failed 1
             continue
         }
         lappend arrivals [list $arrival [get_full_name $pin]]
     }
     if {[llength $arrivals] == 0} {
-        puts "FAIL clock tree: $clock reaches no flip-flop"
+        puts "FAIL clock_tree $clock reaches no flip-flop"
         set failed 1
         continue
     }
@@ -54,25 +54,25 @@ foreach clock {core_clk cfg_clk} {
     }
     set mean [expr {$sum / [llength $arrivals]}]
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    puts [format "clock tree: %s %s, %d pins, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+    puts [format "clock_tree: %s %s, %d pins, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
         $clock $corner [llength $arrivals] [lindex $earliest 0] [lindex $latest 0] $mean $skew]
-    puts "clock tree:   earliest [lindex $earliest 1], latest [lindex $latest 1]"
+    puts "clock_tree:   earliest [lindex $earliest 1], latest [lindex $latest 1]"
 
     # targets
     set found 0
     foreach line $targets {
-        lassign $line name corner low high most
-        if {$name ne $clock || $corner ne $corner} continue
+        lassign $line name target_corner low high most
+        if {$name ne $clock || $target_corner ne $corner} continue
         set found 1
         if {[lindex $earliest 0] < $low || [lindex $latest 0] > $high || $skew > $most} {
-            puts [format "FAIL clock tree: %s %s outside %.0f to %.0f ps insertion or %.0f ps skew" $clock $corner $low $high $most]
+            puts [format "FAIL clock_tree %s %s outside %.0f to %.0f ps insertion or %.0f ps skew" $clock $corner $low $high $most]
             set failed 1
         } else {
-            puts [format "PASS clock tree: %s %s within %.0f to %.0f ps insertion and %.0f ps skew" $clock $corner $low $high $most]
+            puts [format "PASS clock_tree %s %s within %.0f to %.0f ps insertion and %.0f ps skew" $clock $corner $low $high $most]
         }
     }
     if {!$found} {
-        puts "FAIL clock tree: no target for $clock at $corner"
+        puts "FAIL clock_tree no target for $clock at $corner"
         set failed 1
     }
 }

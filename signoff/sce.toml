@@ -11,8 +11,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/flow/results/asap7/sce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sce/base/6_final.odb"
-gds = "build/flow/results/asap7/sce/base/6_final.gds"
+odb = "build/flow/results/asap7/sce/eco/6_final.odb"
+gds = "build/flow/results/asap7/sce/eco/6_final.gds"
 
 [[mode]]
 name = "func"

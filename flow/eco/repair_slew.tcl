@@ -1,8 +1,8 @@
-# The routed block breaks the 320 ps slew limit after extraction on two
-# high-fanout repair nets (106 and 94 loads) and a hold buffer's long output,
-# which the estimate before routing kept just under it. repair_design runs
-# again on the extracted parasitics, and only the nets that it changes are
-# routed again.
+# Slew or capacitance that misses its limit only after extraction (in r07 two
+# repair nets of 106 and 94 loads and a hold buffer's long output) is repaired
+# on the routed block. repair_design runs again on the extracted parasitics,
+# and only the nets that it changes are routed again. A block without such a
+# miss is passed on unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,7 +29,14 @@ set before_masters [dict create]
 foreach inst [$block getInsts] {
     dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
+if {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0} {
+    puts "eco: no slew or capacitance miss, the block is passed on unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+    exit
+}
 
 global_route -start_incremental
 remove_fillers
