@@ -87,19 +87,19 @@ puts [format "clock design: trunk of %d root buffers over %.1f um to (%.1f, %.1f
     $stages [expr {$length / $dbu}] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
 
 # clock gates
-# A gate whose registers spread is copied once for each group of at most 24
-# registers within 30 um. Every copy is placed among its group and sized for
-# it, and its output is left to the copy alone.
+# A gate whose registers spread is copied once for each group of at most 16
+# registers within 24 um (about 20 fF with the wire). Every copy is placed
+# among its group and sized for it, and its output is left to the copy alone.
 set gate_nets {}
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    set groups [groups_of [clock_loads $gated] 24 [expr {30 * $dbu}]]
+    set groups [groups_of [clock_loads $gated] 16 [expr {24 * $dbu}]]
     set index 0
     foreach group $groups {
         set count [llength $group]
-        set master [expr {$count <= 8 ? "ICGx2_ASAP7_75t_L" : ($count <= 16 ? "ICGx3_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L")}]
+        set master [expr {$count <= 6 ? "ICGx2_ASAP7_75t_L" : ($count <= 11 ? "ICGx3_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L")}]
         if {$index == 0} {
             set gate $inst
             $gate swapMaster [[ord::get_db] findMaster $master]
@@ -135,16 +135,21 @@ puts "clock design: [llength $gate_nets] clock gates, each driving its registers
 
 # cfg_clk tree
 # Leaf buffers drive at most 16 registers within 25 um, and each level above
-# takes at most four buffers of the level below, up to a single root.
+# takes at most four buffers of the level below within 60 um where they lie
+# that close, up to a single root.
 set cfg_net [$block findNet cfg_clk]
 set loads [clock_loads $cfg_net]
 set level 0
 while {[llength $loads] > 1} {
     set most [expr {$level == 0 ? 16 : 4}]
-    set span [expr {$level == 0 ? 25 * $dbu : 1000 * $dbu}]
+    set span [expr {$level == 0 ? 25 * $dbu : 60 * $dbu}]
+    set groups [groups_of $loads $most $span]
+    if {[llength $groups] == [llength $loads]} {
+        set groups [groups_of $loads $most [expr {1000 * $dbu}]]
+    }
     set inputs {}
     set index 0
-    foreach group [groups_of $loads $most $span] {
+    foreach group $groups {
         lassign [centre $group] x y
         set master [expr {$level == 0 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
         set buffer [new_driver $master clkbuf_cfg_${level}_$index $cfg_net $group $x $y]

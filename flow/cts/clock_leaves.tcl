@@ -1,8 +1,9 @@
 # Clock-pin slew at the typical corner must stay under 60 ps. A leaf that
 # carries an SRAM clock pin (25 fF) besides its registers, or whose sinks
-# spread far, misses it. Each SRAM gets a clock buffer of its own, a copy of
-# its leaf buffer on the same parent net, and each long leaf is split by a
-# second copy that takes the farther half of its sinks. No level is added, so
+# spread far, misses it. Each SRAM gets a BUFx12 of its own on the parent net
+# of its leaf (a copy of a BUFx4 leaf would give 62 ps into 25 fF at TT), and
+# each long leaf is split by a copy of its buffer that takes the farther half
+# of its sinks. No level is added, so
 # the arrivals stay close to the rest of the tree.
 
 proc clock_driver {net} {
@@ -34,11 +35,16 @@ proc clock_leaf_net {net} {
     return 1
 }
 
-proc clock_sibling {leaf loads} {
+proc clock_sibling {leaf loads {master ""}} {
     # copy of the leaf's driver on the same parent net, at the loads' centre
     set block [ord::get_db_block]
     set index [incr ::sce_clock_siblings]
     set driver [[clock_driver $leaf] getInst]
+    if {$master eq ""} {
+        set master [$driver getMaster]
+    } else {
+        set master [[ord::get_db] findMaster $master]
+    }
     set parent [[$driver findITerm A] getNet]
     set x 0
     set y 0
@@ -48,7 +54,7 @@ proc clock_sibling {leaf loads} {
         incr y $iy
     }
     set count [llength $loads]
-    set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$index"]
+    set copy [odb::dbInst_create $block $master "clkbuf_split_$index"]
     set net [odb::dbNet_create $block "clknet_split_$index"]
     $net setSigType CLOCK
     [$copy findITerm A] connect $parent
@@ -77,7 +83,7 @@ proc separate_clock_leaves {split_um} {
         if {$leaf eq "NULL" || ![clock_tree_net $leaf]} {
             utl::error FLW 940 "clock leaves: [$inst getName] is not on a leaf of the clock tree"
         }
-        lappend touched {*}[clock_sibling $leaf [list $pin]]
+        lappend touched {*}[clock_sibling $leaf [list $pin] BUFx12_ASAP7_75t_L]
         puts "clock leaves: [$inst getName] on a clock buffer of its own beside [[[clock_driver $leaf] getInst] getName]"
     }
 

@@ -68,6 +68,9 @@ foreach entry $sce_macro_clocks {
 source $::env(SCE_FLOW_DIR)/cts/clock_leaves.tcl
 separate_clock_leaves 40.0
 
+# scan chains, by clock leaf
+source $::env(SCE_FLOW_DIR)/cts/scan_stitch.tcl
+
 # constraints with the tree built
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again before timing repair.
@@ -84,10 +87,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair and legalize
-# Hold buffers are placed at the driver and can be left driving a long wire,
-# so the electrical repair runs again after them.
-repair_timing_helper
+# The electrical repair runs ahead of the timing repair, since its buffers on
+# the scan and gate enable nets would undo hold fixes made before them.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing_helper
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
 # macro clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers around them. Their clock pins come off the clock net

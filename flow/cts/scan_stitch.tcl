@@ -1,13 +1,17 @@
 # Chains 0 to 14 take the core_clk flip-flops and chain 15 the cfg_clk ones.
-# Each domain is ordered along a serpentine of horizontal bands over the
-# placement and cut into chains of equal length. A synchronizer's first stage
-# is always followed by its own second stage, so it never ends a chain and
-# drives nothing but that stage.
+# The chains are stitched once the tree is built. The flip-flops of one clock
+# leaf (a buffer or a gate copy) follow each other, so that most shift paths
+# see the skew within a leaf only. The leaves of each domain are ordered along
+# a serpentine of horizontal bands over the placement, the flip-flops of a leaf
+# along a finer one, and the result is cut into chains of equal length. A
+# synchronizer's first stage is always followed by its own second stage, so it
+# never ends a chain and drives nothing but that stage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 15
 set band_height [expr {5.4 * [$block getDbUnitsPerMicron]}]
+set leaf_band_height [expr {16.2 * [$block getDbUnitsPerMicron]}]
 
 proc clock_source {net} {
     # walk back through clock gates and buffers to the clock port
@@ -94,13 +98,14 @@ foreach domain {core_clk cfg_clk} {
     }
 }
 
-proc serpentine {units band_height} {
+proc serpentine {items band_height} {
+    # items are {x y payload}
     set keyed {}
-    foreach unit $units {
-        lassign [[lindex $unit 0] getLocation] x y
+    foreach item $items {
+        lassign $item x y payload
         set band [expr {int($y / $band_height)}]
         set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $unit]
+        lappend keyed [list $band $along $payload]
     }
     # lsort is stable, so the order along the band survives the sort by band
     set ordered {}
@@ -146,7 +151,30 @@ foreach {domain count} [list core_clk $core_chains cfg_clk 1] {
             lappend units [list $inst]
         }
     }
-    set domain_chains [split_units [serpentine $units $band_height] $count]
+    set leaves [dict create]
+    foreach unit $units {
+        dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set leaf_items {}
+    dict for {leaf members} $leaves {
+        set member_items {}
+        set sum_x 0
+        set sum_y 0
+        foreach unit $members {
+            lassign [[lindex $unit 0] getLocation] x y
+            lappend member_items [list $x $y $unit]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count_members [llength $members]
+        lappend leaf_items [list [expr {$sum_x / $count_members}] [expr {$sum_y / $count_members}] \
+            [serpentine $member_items $band_height]]
+    }
+    set ordered {}
+    foreach members [serpentine $leaf_items $leaf_band_height] {
+        lappend ordered {*}$members
+    }
+    set domain_chains [split_units $ordered $count]
     if {[llength $domain_chains] != $count} {
         utl::error FLW 923 "scan stitch: $domain gave [llength $domain_chains] chains, not $count"
     }
