@@ -1,0 +1,288 @@
+Sokolovite-SCE flow set-up
+==========================
+
+This chapter describes the part of the SCE flow that later ASAP7 blocks of the
+NPU take over unchanged: the technology set-up, the cell lists, the wire RC
+table and the stage margins. None of it depends on the SCE's RTL. A block
+applies it by copying ``flow/tech/`` and ``flow/cells.mk`` and the settings
+named below into its own ORFS configuration. Every figure names the run that
+measured it. The figures of the closing run go into the table at the end.
+
+
+Technology
+----------
+
+The kit is used as installed: the ORFS ASAP7 platform in
+``$FLOW_HOME/platforms/asap7`` and the PDK in ``$PDK_ROOT``. The technology and
+cell LEF, the Liberty files, the OpenRCX rules and the DRC and LVS decks are
+read from there and are never copied or edited. The set-up only restricts the
+layers and the tracks on which the tools may place wires, so the kit's decks
+apply to the result unchanged.
+
+======  ==================================  ===========================================
+Layer   Use                                 Set by
+======  ==================================  ===========================================
+M1      cell pins and the M1 rails only     ``MIN_ROUTING_LAYER = M2``
+M2-M7   signal routing                      ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``
+M4-M7   clock routing                       ``MIN_CLK_ROUTING_LAYER = M4``
+M4, M5  block pins (west edge M4, north     ``IO_PLACER_H = M4``, ``IO_PLACER_V = M5``
+        and south edges M5)
+M8, M9  supply grid only, no tracks         ``flow/tech/tracks.tcl``
+======  ==================================  ===========================================
+
+``flow/tech/tracks.tcl`` runs the kit's ``make_tracks.tcl`` and then deletes
+the track grid of every layer above ``MAX_ROUTING_LAYER`` and of every layer
+without a routing level, so that no router can put a wire on M8, M9 or the pad
+layer. The platform sets ``MAKE_TRACKS`` unconditionally, so the flow passes it
+on the ORFS command line (``flow/flow.mk``), as it does ``DONT_USE_CELLS``.
+
+``flow/tech/routing_layers.tcl`` (``FASTROUTE_TCL``) gives the global router
+the same layers, M2 to M7 for signals and M4 to M7 for clocks, with a flat
+capacity adjustment of 0.25 on M2 to M7. At r07 the global route had no
+overflow, and M2 was the busiest layer at 33% of its adjusted capacity.
+
+Two rules of the kit's DRC deck shaped the supply grid and apply to any grid
+on this stack (r05, fixed in r07). A via stacked from M5 to M8 lands a 1.5 um
+tall M6 plate, which breaks the 640 nm maximum width of M6 (M6.W.2), so each
+layer is joined only to the one above it. The default V6 and V8 arrays place
+their cuts closer than the deck allows (V7.M7.EN.1 followed from the same
+stacks), so the M6 to M7 and M8 to M9 connections are given cut pitches of
+78 nm and 114 nm (``flow/floorplan/pdn.tcl``).
+
+
+Cell lists
+----------
+
+``flow/cells.mk`` holds every cell list of the flow. The platform's own
+``DONT_USE_CELLS`` is replaced on the ORFS command line by the list of each
+stage. Names without a threshold-voltage suffix match all three flavours
+(``ASAP7_USE_VT = LVT RVT SLVT``). At most 32% of the instances may be SLVT
+(7.7% at r07).
+
+Barred cells
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 38
+
+   * - Cells
+     - Synthesis
+     - Repair
+     - Clock tree
+     - Hold fixing
+     - Reason
+   * - ``SMALL_CELLS``, 59 small gates (``*xp33``, ``*xp5``, ``*xp67``,
+       ``NAND2x1p5`` and others)
+     - barred
+     - barred
+     - barred
+     - barred
+     - The platform keeps them out of every stage, because their pins are
+       hard to reach on the 7.5-track row. They are listed by name rather
+       than by the platform's ``*xp*`` pattern, which would also bar the hold
+       buffers.
+   * - ``DFFHQx4``, ``DFFLQx4``
+     - barred
+     - barred
+     - barred
+     - barred
+     - No scan flip-flop of the same function exists, so the scan swap could
+       not replace them.
+   * - ``HB1xp67`` to ``HB4xp67``
+     - barred
+     - barred
+     - allowed
+     - allowed
+     - Hold buffers are slow delay cells. Setup and electrical repair must not
+       pick them, and only hold fixing may.
+   * - ``SDF*``
+     - barred
+     - allowed
+     - allowed
+     - allowed
+     - The scan flip-flops are swapped in after the floorplan (``DFFHQN`` to
+       ``SDFH``), so synthesis must not infer them. Repair may size them.
+   * - ``ICG*``
+     - barred
+     - barred
+     - barred
+     - barred
+     - The clock gates are instantiated by the RTL's wrapper, mapped to
+       ``ICGx1_ASAP7_75t_R`` by ``flow/synth/sce_clock_gate.v``. No other gate
+       may be inferred, and repair keeps the gates as built.
+
+The lists are ``SYNTH_DONT_USE``, ``REPAIR_DONT_USE`` (floorplan and
+placement) and ``HOLD_DONT_USE`` (clock tree, global route, routing and the
+final stages).
+
+Cells chosen by the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Use
+     - Cells
+     - Setting
+   * - port buffer
+     - ``BUFx4_ASAP7_75t_L``, one beside each signal pin
+     - ``BUFFER_PORTS_ARGS``, ``PORT_BUFFER``
+   * - clock tree
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), root ``BUFx16f``
+     - ``CTS_ARGS``
+   * - tap and end cap
+     - ``TAPCELL_ASAP7_75t_L`` every 25 um. The kit has no end cap cell, and
+       the platform places the tap cell there too
+     - ``TAP_CELL_NAME``
+   * - tie
+     - ``TIEHIx1_ASAP7_75t_L`` (H), ``TIELOx1_ASAP7_75t_L`` (L)
+     - ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``
+   * - fill
+     - ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10`` (LVT)
+     - ``FILL``
+
+The scan-chain port buffers are ``BUFx4`` as well, and the scan inputs are tied
+low through ``TIELOx1`` until the chains are stitched.
+
+
+Wire RC table
+-------------
+
+Before routing the flow estimates wires from a table of resistance and
+capacitance a micron for each layer. ``flow/tech/layer_rc.tcl`` is that table.
+It loads the platform's ``setRC.tcl`` and scales the capacitance of M2 to M6
+by the factors below. The resistance of every layer, the vias and the values
+for unassigned wire are the platform's. The flow loads the table from the
+floorplan on through ``LAYER_PARASITICS_FILE``. Detailed placement loads the
+platform's table after its first hook, so ``flow/place/connect.tcl`` loads the
+project's table again. The clock tree is estimated with the M5 values
+(``set_wire_rc -clock -layer M5`` in ``flow/cts/pre_cts.tcl``), because it is
+routed on M4 and above.
+
+=============  ==========  ==============  ======  ==============  ============  ==========  ======
+Wire           Resistance  Capacitance,    Factor  Capacitance in  Extracted,    Error, r07  Nets,
+               (ohm/um)    platform        (r05)   the flow        r07 (fF/um)               r07
+                           (fF/um)                 (fF/um)
+=============  ==========  ==============  ======  ==============  ============  ==========  ======
+M2             46.2        0.1845          0.871   0.1607          0.1667        +3.7%       201
+M3             36.3        0.1540          0.967   0.1489          0.1465        -1.6%       672
+M4             20.3        0.1894          0.923   0.1748          0.1758        +0.6%       789
+M5             19.3        0.1716          0.862   0.1479          0.1545        +4.4%       89
+M6             11.9        0.1761          0.860   0.1515          0.1516        +0.1%       212
+M7             12.5        0.1470          1       0.1470          not measured  open        0
+unassigned     32.3        0.1733          1       0.1733          0.1634        -5.7%       70,225
+clock          51.4        0.1445          1       0.1445          0.1478        +2.3%       1,527
+=============  ==========  ==============  ======  ==============  ============  ==========  ======
+
+The error is the extracted capacitance over the table's, less one, so a
+positive error means that the table lies below extraction. The unassigned
+value is used before global route, for nets that have no layer yet, and is
+compared with every signal net. The clock line compares the platform's clock
+value with every clock net. The vias keep the platform's resistance (V1 to V3
+17.2 ohm, V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm), which the
+sign-off extraction sets too.
+
+The factors were fitted on the routed block of r05, on which the platform's
+table lay 3% to 14% above OpenRCX, so that every estimate before routing was
+pessimistic. Each factor is the extracted capacitance of the layer over the
+platform's value. The extracted figure of a layer is measured as the check
+measures it (``scripts/own_layer_rc.tcl``, run by ``make own-checks``):
+OpenRCX extraction of the routed block with the kit's rules
+(``rcx_patterns.rules``), and of every signal net that is at least 5 um long
+and runs at least 90% of its length on the layer, the summed ground and
+coupling capacitance (pins excluded) over the summed length. Clock nets never
+count for a layer, because part of the tree takes a double-spacing rule. The
+check passes within 5% a layer with at least 20 nets. At r07 every measured
+layer passes. M7 carries too little signal wire on this block to be measured,
+and the unassigned value lies 5.7% above extraction. The extracted resistance
+includes the vias and is printed for reference only.
+
+
+Stage margins
+-------------
+
+Each stage that repairs timing works to a margin above zero slack, so that the
+later stages have room for what the estimate misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 48 12
+
+   * - Stage
+     - Margin
+     - Set in
+     - Limit
+   * - placement
+     - setup 20 ps
+     - ``flow/place/repair.tcl`` (``repair_timing_helper -setup_margin 20``)
+     - 60 ps
+   * - clock tree
+     - setup 10 ps, hold 15 ps
+     - ``flow/backend.mk`` (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``)
+     - 40 ps
+   * - global route
+     - setup 10 ps, hold 15 ps
+     - as the clock tree
+     - 25 ps
+
+The margins were set before any block was routed, as allowances rather than
+fits to a measurement. Placement repair worked to 0 ps until r03 and to 20 ps
+from r04 on, which is left for legalization and for the skew that the clock
+tree adds. From the clock tree on, setup repair stops at 10 ps and hold repair
+works to 15 ps, which is left for routing and extraction. At r07 the tree
+stage's repair ended at +10.4 ps of setup and +8.7 ps of hold, and the routed
+block kept +11.6 ps of setup at SS and +3.9 ps of hold at FF after
+extraction.
+
+The limits are those of the specification, and they bound the spread of the
+margined slack against sign-off. For each of the 200 worst setup endpoints at
+sign-off (SS, functional mode, with OpenRCX extraction standing in for the
+sign-off's), the spread is the stage's slack less its setup margin, less the
+sign-off slack. ``scripts/own_timing.tcl`` times each stage's database with
+that stage's parasitics (placement estimate before and after the tree, the
+global route's own estimate after it), and ``scripts/own_compare.py`` forms
+the spread.
+
+=================  ==========  ==========  ===================  ==============
+Stage, r07         Maximum     Median      Endpoints outside    Mean spread
+=================  ==========  ==========  ===================  ==============
+placement          176.4 ps    18.0 ps     8 of 200 (60 ps)     +13.6 ps
+clock tree         73.0 ps     25.4 ps     24 of 200 (40 ps)    -25.8 ps
+global route       42.2 ps     23.7 ps     92 of 200 (25 ps)    -24.5 ps
+=================  ==========  ==========  ===================  ==============
+
+Before the tree the clocks are ideal, and placement reads 33.6 ps more slack
+than sign-off on average. After the tree the estimates read 15.8 ps (clock
+tree) and 14.5 ps (global route) less slack than sign-off on average, so the
+10 ps margin leaves the spread centred near -25 ps. The correlation check of
+the 500 worst paths at r07 places the difference in the launch clock. The
+global-route estimate's latency at the startpoints lies 39.9 ps above
+extraction on average, while the data paths agree within 2.7% at the 95th
+percentile. None of the three stages met its limit at r07, and the misses
+stand in ``signoff/pending``.
+
+
+Figures of the closing run
+--------------------------
+
+The figures above are those of r07. The closing run's figures replace them
+when it has been measured, each from the same command.
+
+==================================  =================  ====================  ===========================
+Figure                              r07                Closing run           Command
+==================================  =================  ====================  ===========================
+layer RC error, M2 to M6            +3.7, -1.6, +0.6,  to be measured        ``make own-checks``
+                                    +4.4, +0.1%
+layer RC error, M7                  not measured       to be measured        ``make own-checks``
+unassigned wire error               -5.7%              to be measured        ``make own-checks``
+clock wire error                    +2.3%              to be measured        ``make own-checks``
+stage spread, placement             176.4 ps, 8 out    to be measured        ``make own-checks``
+stage spread, clock tree            73.0 ps, 24 out    to be measured        ``make own-checks``
+stage spread, global route          42.2 ps, 92 out    to be measured        ``make own-checks``
+routed setup at SS, hold at FF      +11.6, +3.9 ps     to be measured        ``signoff run``
+global route overflow, busiest      0, M2 33%          to be measured        ``make flow-grt``
+layer
+SLVT share                          7.7%               to be measured        ``make own-checks``
+==================================  =================  ====================  ===========================
