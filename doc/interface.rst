@@ -158,7 +158,7 @@ Protocol
 
 An access is acknowledged no earlier than the cycle after the edge at which
 ``cfg_req`` is first sampled high, and within 64 ``cfg_clk`` cycles, except a
-layer write that waits behind a start (see Conflicts). Reads of
+start or a layer write that waits behind a start (see Conflicts and order). Reads of
 the core counters take longer than local accesses because they cross into the
 core. Addresses are byte addresses. An address that is not listed below,
 including any address whose two low bits are not 0 and everything from 0x0040
@@ -314,6 +314,12 @@ Control access during a job                           Served as at any other tim
                                                       counter reads return the running counts.
 Start while BUSY                                      Refused. START_REFUSED is set and the running job is not
                                                       affected.
+Start in the cycle in which a job's done reaches the  Refused, because BUSY is cleared only at the end of that
+control side                                          cycle. START_REFUSED is set. A start written after BUSY
+                                                      has read 0, or DONE 1, is taken.
+Start after a cfg reset that came while the core was  Not acknowledged until that acknowledge has crossed
+acknowledging an earlier start                        back, within four ``cfg_clk`` cycles of the reset's first
+                                                      edge, then accepted or refused as at any other time.
 Start while CORE_IN_RESET                             Refused. START_REFUSED is set.
 Start in the first cycles of a core reset, before     Accepted (BUSY reads 1), then aborted when the flag
 CORE_IN_RESET reads 1                                 arrives. BUSY clears, CORE_RESET is set, and no job runs
@@ -327,6 +333,11 @@ Core reset while a start is crossing                  The start is aborted. BUSY
 Write to a layer register while the start crossing    Not acknowledged until the crossing ends, then performed.
 is in flight                                          The job uses the values at the start. A read is answered
                                                       with the held value.
+Layer write waiting behind a start when a core reset  The start is aborted. The write is performed and
+arrives                                               acknowledged once CORE_IN_RESET reads 1.
+Beat offered while a change of FLUSH crosses to the   Dropped or kept, the order is free, until four
+core                                                  ``core_clk`` cycles after the ``cfg_clk`` edge of the
+                                                      CONTROL write. Beats offered later follow the new value.
 Weight beat outside the weight phase                  Not accepted (``s_wgt_tready`` low). It waits for the next
                                                       job's weight phase.
 Activation beat outside the activation window         Not accepted. It waits for the next job.
