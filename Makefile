@@ -136,11 +136,18 @@ check-floorplan-chain-bad:
 		echo "check-floorplan-chain-bad: the chain rule passed a broken chain"; exit 1; \
 	fi
 
+# hand-off views of the routed block in build/handoff/, and the pin check's
+# rejection of bad copies of the abstract
+.PHONY: handoff handoff-bad
+handoff: flow-handoff
+handoff-bad: flow-handoff-bad
+
 # the level from a clean checkout: the flow to GDS, the sign-off run, and the
 # project's own checks on the result
 signoff: flow-final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	for target in check-floorplan-final check-floorplan-chain-bad scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -111,17 +111,8 @@ flow-eco: flow-final
 		&& cat $(FLOW_WORK)/reports/asap7/sce/eco/6_final_summary.rpt \
 		|| { echo "flow: the eco report failed"; exit 1; }
 
-# hand-off views of the signed-off variant: the abstract, and a timing model
-# for each corner from a session of its own
-HANDOFF_VARIANT ?= base
-
-flow-handoff:
-	@for corner in slow typical fast; do \
-		$(call ORFS_WITH,$(FLOW_DIR)/handoff.mk) FLOW_VARIANT=$(HANDOFF_VARIANT) NUM_CORES=$(NUM_CORES) CORNERS=$$corner \
-			run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null 2>&1 \
-			|| { echo "flow: the $$corner views failed, see $(FLOW_WORK)/logs/asap7/sce/$(HANDOFF_VARIANT)/views_$$corner.log"; exit 1; }; \
-		echo "flow: $(FLOW_WORK)/results/asap7/sce/$(HANDOFF_VARIANT)/sce_$$corner.lib"; \
-	done
+# hand-off views of the routed block
+include $(FLOW_DIR)/handoff/rules.mk
 
 # cell count by unit, from a second synthesis that keeps every module
 flow-cells:

@@ -1,32 +1,31 @@
-# The views are timed from the functional constraints, with the scan controls
-# held low and without the ports' driving cell, which a timing model would
-# otherwise count into every arc from an input.
+# One corner a session: with several corners loaded, write_timing_model gives
+# every view the slow corner's delays.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
-set results $::env(RESULTS_DIR)
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set name [dict get {slow ss typical tt fast ff} $corner]
+set out $::env(SCE_HANDOFF_DIR)
+set work $out/work
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-unset -nocomplain ::env(SCE_SCAN_FREE)
+# block timing at the ports under the comparison constraints
+# The model is written under the same constraints. It takes no figure from the
+# port delays, and the ports' driving cell, which it would count into every arc
+# from an input, clock ports included, is left out.
+source $::env(SCE_FLOW_DIR)/handoff/arcs.tcl
 set ::clock_tree_built 1
-set source [open $::env(SCE_FUNC_SDC)]
-set constraints [open $results/sce_view.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $constraints $line
-    }
-}
-close $source
-close $constraints
-read_sdc $results/sce_view.sdc
-set_propagated_clock [all_clocks]
+read_comparison_sdc $out/sce_func.sdc $work/compare_$name.sdc
+write_port_slacks $work/block_$name.tsv
 
-# write_timing_model counts the source latency into the model
+# The model counts the source latency into its arcs, so it is held at zero.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sce_$corner $results/sce_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/sce.lef
-}
-puts "views: sce_$corner.lib written"
+write_timing_model -library_name sce_$name $out/sce_$name.lib
+
+# clock insertion and skew at the registers
+report_clock_latency -include_internal_latency -digits 1 > $out/clocks_$name.rpt
+report_clock_skew -setup -digits 1 >> $out/clocks_$name.rpt
+report_clock_skew -hold -digits 1 >> $out/clocks_$name.rpt
+
+puts "views: sce_$name.lib written"
