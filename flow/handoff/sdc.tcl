@@ -28,8 +28,16 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             [dict get {slow SS typical TT fast FF} $corner] [mean_clock_arrival $clock $corner]]
     }
 }
+# Each corner's Liberty repeats the macros' derates, which are written once.
 set written [open $out/work/sce_$mode.sdc]
-puts -nonewline $sdc [read $written]
+set seen {}
+foreach line [split [string trimright [read $written] \n] \n] {
+    if {[string match set_timing_derate* $line]} {
+        if {[dict exists $seen $line]} continue
+        dict set seen $line 1
+    }
+    puts $sdc $line
+}
 close $written
 close $sdc
 puts "views: sce_$mode.sdc written"
