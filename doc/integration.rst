@@ -3,9 +3,10 @@ Sokolovite-SCE integration
 
 The SCE is delivered as a flat hard block for ASAP7 with 17 fakeram macros
 inside. Its outline is estimated in Sokolovite-SCE specification, Floorplan,
-and the measured outline is given in the floorplan run record in ``runs/`` and
-in the LEF. Ports, registers and the
-behaviour at the ports are given in Sokolovite-SCE interface.
+and the measured outline is given in the run records in ``runs/`` and in the
+LEF. Ports, registers and the behaviour at the ports are given in
+Sokolovite-SCE interface. The figures below name the run that measured them.
+Run r07 is routed and extracted but not signed off (see Open items).
 
 
 Clocks and resets
@@ -17,6 +18,34 @@ specification, Clocks. Every crossing is synchronized inside the block, so the
 chip constrains no path between the two. In scan shift both clock pins are
 driven at the shift period and keep their names.
 
+Each clock has its own tree inside the block. The port budgets below count from
+the mean clock arrival at the block's registers, so the chip balances its clock
+to the block's clock pin with the insertion delay of the Liberty model.
+
+==========  ======  ================  =====================  =====================
+Clock       Corner  Mean arrival at   Model insertion,       Port registers off
+                    the registers     min and max            the mean, at most
+==========  ======  ================  =====================  =====================
+core_clk    SS      335.1 ps          242.9 to 347.8 ps      41.9 ps
+core_clk    TT      248.5 ps          185.1 to 266.2 ps      33.1 ps
+core_clk    FF      201.5 ps          151.7 to 221.7 ps      28.7 ps
+cfg_clk     SS      155.0 ps          105.2 to 151.1 ps      21.2 ps
+cfg_clk     TT      118.4 ps          83.2 to 123.5 ps       19.3 ps
+cfg_clk     FF      99.0 ps           70.3 to 108.2 ps       18.4 ps
+==========  ======  ================  =====================  =====================
+
+The mean arrival and the skew of the port registers are those of the r07
+sign-off (functional mode, after extraction). The insertion is the rising
+edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r07 timing
+models, which leave out the constraints' 5% derate (the derated span at SS is
+230.8 to 365.2 ps on ``core_clk``). The skew of the port registers against the
+mean is held to 50 ps on ``core_clk`` and 500 ps on ``cfg_clk``. The 109 clock
+gates are clocked earlier than the registers by design (Sokolovite-SCE
+specification, Clock tree) and are not counted here.
+
+Clock ratio
+~~~~~~~~~~~
+
 The ``cfg_clk`` period must be more than four ``core_clk`` periods (10 ns
 against 1 ns in the specification). After a core reset the core takes a start
 only in a cycle in which it sees the control side's reset flag released and
@@ -25,20 +54,36 @@ cycle of uncertainty each, and a new request can rise one ``cfg_clk`` period
 after the release, which needs more than two ``core_clk`` periods. A change of
 CONTROL.FLUSH reaches the stream ports within four ``core_clk`` cycles, and a
 beat offered once ``cfg_ack`` of the write that clears it has been seen is kept
-only with more than four.
+only with more than four. In scan shift both clocks run at 10 ns, and the
+crossings carry nothing.
 
-Each clock has its own tree inside the block. The port budgets below count from
-the mean clock arrival at the block's registers, so the chip balances its clock
-to the block's clock pin with the insertion delay of the Liberty model.
+Resets
+~~~~~~
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
-inside the block. They need no sequencing at chip level. Either may be asserted
-and released alone, at any time, with the outcome defined in Sokolovite-SCE
-interface, Resets. A reset pulse must last at least one period of
-its domain's clock. The stream handshake outputs fall with ``core_rst_n``, and
-``cfg_ack`` and ``cfg_irq`` with ``cfg_rst_n``, through the reset
-synchronizer's asynchronous clear and one gate, so the chip sees no transfer
-complete while a reset is asserted.
+inside the block. Each domain releases its logic at the second rising edge of
+its clock at which the pin is seen high. A reset pulse must last at least one
+period of its domain's clock. The stream handshake outputs fall with
+``core_rst_n``, and ``cfg_ack`` and ``cfg_irq`` with ``cfg_rst_n``, through the
+reset synchronizer's asynchronous clear and one gate, so the chip sees no
+transfer complete while a reset is asserted.
+
+The resets need no sequencing at chip level. Either may be asserted and
+released alone, at any time, with the outcome defined in Sokolovite-SCE
+interface, Resets. The sequences that software follows are these:
+
+* Power-on. Both pins are held low for at least one period of their clocks,
+  and released in any order. CORE_RESET may read 1 after the release, because
+  the core-reset flag can still be set then. Software clears it before it
+  enables its interrupt.
+* Core reset alone. The running job is abandoned. Software sets
+  CONTROL.FLUSH, lets the producers finish the beats that they still offer,
+  clears FLUSH in a write of its own, and then writes START.
+* Cfg reset alone. A running job finishes with its copied layer, and its DONE
+  is set after the release. A start written meanwhile waits behind it.
+
+With ``test_mode`` at 1 the reset pins act directly on the flip-flops, without
+the synchronizers.
 
 
 Port timing
@@ -75,6 +120,88 @@ output is driven by a register, so the block has no combinational path between
 pins. ``m_out_tready`` is the exception among the inputs. It drives the load
 enable of the output registers directly, within the same budget.
 
+Timing models
+~~~~~~~~~~~~~
+
+The models count every arc from the clock edge at the block's clock pin, so the
+insertion delay is inside them. A setup figure is the time before that edge by
+which an input must have arrived at its pin, a hold figure the time after it
+for which the input must stay, and an output figure the time from the edge to
+the output at 4 fF. Each figure is the worst over the bits and both edges (r07
+models, ``ports_*.rpt`` of the hand-off views).
+
+===================================  ========  ======  =========  =========  =========
+Ports                                Clock     Arc     SS         TT         FF
+===================================  ========  ======  =========  =========  =========
+``s_act_tdata``, ``tvalid``,         core_clk  setup   13.5 ps    -25.3 ps   -42.5 ps
+``tlast``                                      hold    210.4 ps   166.9 ps   144.2 ps
+``s_wgt_tdata``, ``tvalid``,         core_clk  setup   4.7 ps     -29.5 ps   -37.2 ps
+``tlast``                                      hold    218.2 ps   173.6 ps   150.3 ps
+``m_out_tready``                     core_clk  setup   88.0 ps    44.1 ps    19.2 ps
+                                               hold    220.1 ps   174.6 ps   150.7 ps
+``cfg_req``, ``cfg_we``,             cfg_clk   setup   560.7 ps   386.2 ps   306.9 ps
+``cfg_addr``, ``cfg_wdata``                    hold    71.4 ps    66.1 ps    64.8 ps
+``scan_in[0]`` to ``[14]``           core_clk  setup   -80.0 ps   -45.8 ps   -23.9 ps
+                                               hold    218.9 ps   165.6 ps   143.5 ps
+``scan_in[15]``                      cfg_clk   setup   19.7 ps    24.9 ps    28.7 ps
+                                               hold    26.0 ps    10.6 ps    1.5 ps
+``m_out_tdata``, ``m_out_tlast``     core_clk  output  449.6 ps   336.5 ps   272.7 ps
+``m_out_tvalid``                     core_clk  output  675.8 ps   504.8 ps   410.5 ps
+``s_act_tready``                     core_clk  output  675.6 ps   499.9 ps   401.4 ps
+``s_wgt_tready``                     core_clk  output  664.7 ps   509.0 ps   418.6 ps
+``cfg_ack``, ``cfg_irq``,            cfg_clk   output  458.7 ps   344.8 ps   278.3 ps
+``cfg_rdata``
+``scan_out[0]`` to ``[14]``          core_clk  output  633.1 ps   474.4 ps   383.4 ps
+``scan_out[15]``                     cfg_clk   output  317.8 ps   236.9 ps   190.5 ps
+===================================  ========  ======  =========  =========  =========
+
+The three handshake outputs that a core reset forces low (``m_out_tvalid``,
+``s_act_tready``, ``s_wgt_tready``) take their figure from the reset
+synchronizer's release path, not from their own registers (see Clock to output
+of m_out_tvalid). The reset pins appear as setup arcs, because the block bounds
+them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -279.9
+ps to ``core_clk``, -97.1 ps to ``cfg_clk``, ``cfg_rst_n`` -140.6 ps). The
+chip constrains them with a maximum delay of its own. ``scan_en`` and
+``test_mode`` have no arc, because the functional constraints hold them at 0.
+Figures of paths that start or end at a fakeram macro rest on the macros'
+typical-only Liberty views at every corner and are estimates.
+
+Models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model was timed in a top level of its own under the same constraints as
+the routed block with its SPEF at the same corner (``arcs_*.rpt`` of the
+hand-off views): the functional constraints with plain port delays from the
+clock edge at the pin and without drivers. The difference is the model's slack
+less the block's, so a positive difference means that the model is
+optimistic.
+
+=======================================  ======================  ======================  ======================
+Ports and check                          SS                      TT                      FF
+=======================================  ======================  ======================  ======================
+data and control inputs, setup           +9.8 to +37.6 ps        +8.1 to +27.0 ps        +7.1 to +21.9 ps
+data and control inputs, hold            +10.1 to +28.4 ps       +8.3 to +20.6 ps        +7.2 to +16.3 ps
+outputs, maximum delay                   -7.8 to -5.2 ps         -5.1 to -3.6 ps         -3.6 to -2.7 ps
+outputs, minimum delay                   +14.9 to +43.9 ps       +10.4 to +26.9 ps       +7.7 to +20.0 ps
+``m_out_tvalid``, minimum delay          +204.7 ps               +153.3 ps               +124.3 ps
+``s_act_tready``, ``s_wgt_tready``,      +113.9, +99.5 ps        +85.0, +77.6 ps         +68.8, +64.4 ps
+minimum delay
+``core_rst_n``, ``cfg_rst_n``            +156.4, +170.9 ps       +126.0, +136.0 ps       +107.9, +114.9 ps
+=======================================  ======================  ======================  ======================
+
+The models are written without the constraints' 5% derate on cells and nets,
+and a chip that times them applies its derate to their delay arcs but not to
+their setup and hold figures. The input checks therefore lose the derate of
+the block's own data and clock paths, and read up to 38 ps of setup and 28 ps
+of hold more slack than the block at SS. The output delays take the chip's
+derate and lie within 8 ps of the block. Each output arc has one table, the
+slowest path, so the minimum delay at an output is that of the maximum. A
+receiver's hold check on a model output is therefore optimistic by 15 to 44 ps
+at SS, and by 100 to 205 ps on the three reset-gated handshake outputs. The
+reset pins' maximum delay ignores the clock latency in the block, while the
+model's setup arcs count it. Where these differences matter, the chip times
+the block from its netlist and SPEF.
+
 
 Pins and keep-out
 -----------------
@@ -89,36 +216,59 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
             the keep-out's span
 ==========  ===============================================================  ======
 
-Buses are in bit order. The LEF gives the exact position of every pin.
+Buses are in bit order. The LEF gives the exact position of every pin. Each
+signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all (r07).
+``make handoff`` checks that the LEF's pins have the names, directions, uses
+and layers of the routed block's (``scripts/check_lef_pins.py``).
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
-Outline), reserved for the NPU's process monitor. The block puts no cells,
-macros, rows or power straps there, and its own wires cross it only on M6 and
-M7. The LEF leaves the keep-out free of obstructions on every other layer. No
-pin lies along the keep-out's span of the south edge.
+Outline), reserved for the NPU's process monitor. At r07 it spans 196.776 to
+247.644 um in x and 0 to 51.300 um in y in the block's coordinates, to the die
+edges. The block puts no cells, macros, rows or power straps there, and its own
+wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
+except the keep-out, and M6 and M7 over the whole die, so the chip may use M1
+to M5 inside the keep-out. M8 and M9 carry only the supply pins, none of which
+enters the keep-out. No pin lies along the keep-out's span of the south edge.
+
+At r07 one signal net crosses the keep-out, on M6 and M7. It is a scan
+connection (``net22822``, from the repair buffer ``wire22824`` to the scan
+input of ``g_lane[5].u_lane.current_prefix[93]``). No instance and no supply
+shape lies inside (``keepout.rpt`` of the hand-off views).
 
 
 Power
 -----
 
-The supply pins, VDD and VSS, are the block's M9 straps. The block
-uses M1 to M7 for signals and M1, M2, M5, M6, M8 and M9 for its grid, so the
-chip routes no signal across the block outside the keep-out.
+The supply pins, VDD and VSS, are the block's M9 straps: twelve of each,
+1.6 um wide at a 20 um pitch, running north to south. The two straps of each net
+over the keep-out's span start 1 um north of it. The LEF also gives the M8 straps
+(eight of each net, 1.6 um wide at a 20 um pitch, running west to east) as
+shapes of the same pins, so the chip can land its grid on either layer. The
+block uses M1 to M7 for signals and M1, M2, M5, M6, M7, M8 and M9 for its
+grid, so the chip routes no signal across the block outside the keep-out.
 
-The block's static drop limit (Sokolovite-SCE specification, IR drop) applies
-from ideal sources at its M9 pins. The drop of the chip's grid up to those pins
-adds to it, so the chip's limit is divided between the two levels.
+The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
+0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
+NPU's grid up to those pins adds to it, so the NPU's static budget is divided
+between the two levels. The block's share is its 21 mV a rail, and the NPU's
+grid up to the block's pins has the NPU's budget less 21 mV. At r07 the block
+uses 8.7 mV on VDD (1.24%) and 9.2 mV on VSS (1.32%) of its share, at the
+workload's power of 106.0 mW, about 151 mA a rail at 0.70 V. That power counts
+the stated SRAM figures on top of the macros' own Liberty power, and is an
+estimate. Eight engines draw about 1.2 A a rail from the NPU's grid at the
+same workload.
 
 
 Lanes and the weight stream
 ---------------------------
 
-The build has ``LANES = 8``. The weight stream's order depends on ``LANES``.
-Weight chunks are sent index outer and lane inner, ``ceil(32 / LANES) * K * K *
-IN_CHUNKS`` indices each with ``LANES`` chunks (Sokolovite-SCE specification,
-Job order). A driver of the weight DMA reads ``LANES`` from ID bits 7:0 and
-orders the weights accordingly. With 9 or 10 lanes the chunks of the channels
-from 32 up are still sent, and empty masks cost no cycles there.
+The build has ``LANES = 8``, and ID reads 0x5CE0_0108. The weight stream's
+order depends on ``LANES``. Weight chunks are sent index outer and lane inner,
+``ceil(32 / LANES) * K * K * IN_CHUNKS`` indices each with ``LANES`` chunks
+(Sokolovite-SCE specification, Job order). A driver of the weight DMA reads
+``LANES`` from ID bits 7:0 and orders the weights accordingly. With 9 or 10
+lanes the chunks of the channels from 32 up are still sent, and empty masks
+cost no cycles there.
 
 
 Scan and test mode
@@ -127,46 +277,183 @@ Scan and test mode
 The block holds 16 scan chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``cfg_clk``, so each chain shifts on one clock and needs no lockup latch at
-chip level.
+chip level. At r07 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
+chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
+input, so a chain of odd length delivers its input inverted. Each ``scan_in``
+and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
+given in ``scan_chains.rpt`` of the hand-off views, traced on the routed
+netlist from ``scan_in[i]`` to ``scan_out[i]``.
 
 ==========  ===========  ===============  =====================================
 Mode        ``scan_en``  ``test_mode``    Clocks
 ==========  ===========  ===============  =====================================
 functional  0            0                functional periods
-shift       1            1                both at the shift period
+shift       1            1                both at the shift period (10 ns)
 ==========  ===========  ===============  =====================================
 
 ``scan_en`` also opens every clock gate. With ``test_mode`` at 1 the reset pins
 act directly on the flip-flops, without the synchronizers, so the tester
-controls reset. In functional mode both pins must be held at 0. In the RTL
-``scan_out`` is tied low and ``scan_in`` is not read, because the chains are
-stitched by the flow. The chain order is that of the netlist.
+controls reset, and it holds both reset pins high while it shifts. In
+functional mode both test pins must be held at 0. In the RTL ``scan_out`` is
+tied low and ``scan_in`` is not read, because the chains are stitched by the
+flow.
+
+``scan_en`` changes only while both clocks are stopped or run at the shift
+period, at least ten ``core_clk`` shift periods before the first capture edge.
+
+The constraints assume less than this rule gives. Sign-off times ``scan_en``
+only as a constant, at 0 in the functional mode (``flow/sdc/sce_func.sdc``) and
+at 1 in the shift mode (``flow/sdc/sce_shift.sdc``), so no change of
+``scan_en`` is signed off. The implementation flow times its change
+(``flow/sdc/sce_flow_scan.sdc``, which sign-off does not read) against
+``core_clk`` at the functional period: launched with the 400 ps input budget,
+its paths to the scan-enable pins and the clock gates' test enables get ten
+periods of 1 ns for setup, and hold is checked at the launching edge. Its paths
+to the ``cfg_clk`` flip-flops of chain 15 are not timed at all. The rule's ten
+shift periods (100 ns) are therefore ten times what the flow timed on
+``core_clk``, and they are the only bound on the path to chain 15.
+``test_mode`` is a static strap in every mode, and no path from it is timed,
+so it changes only while both clocks are stopped. Shift is the only test mode
+that sign-off times.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final routed database
-(``make flow-handoff``). Each timing model is written in a session of its own,
-with only that corner's Liberty loaded, from the functional constraints
-without the ports' driving cell. At r07 the rising clock-to-output of
-``m_out_tvalid`` at the table's smallest load reads 669 ps at SS, 504 ps at TT
-and 410 ps at FF. The r05 views gave 567, 415 and 330 ps, and the difference
-has not yet been traced. Netlists, parasitics and layouts are build outputs and
-are not kept in the repository.
+``make handoff`` builds every view from the routed database of the flow
+variant ``HANDOFF_VARIANT`` (``base`` by default, ``eco`` once that variant is
+routed) into ``build/handoff/VARIANT/``, and ``make signoff`` runs it after the
+sign-off. It takes about 11 minutes on 4 threads (r07): nine OpenROAD sessions,
+each timing model and each model comparison in a session of its own with only
+that corner's Liberty loaded. ``make handoff-bad`` shows the LEF pin check
+rejecting a copy with a pin on another layer, one with a pin of the other
+direction and one with a pin left out. Netlists, parasitics and layouts are
+build outputs and are not kept in the repository.
 
-==========  ==========================================================================
-View        Contents
-==========  ==========================================================================
-GDS         layout of the block. The fakeram macros are cells without layout,
-            because the kit has only abstract views of them
-LEF         abstract: outline, pins, M9 supply pins, obstructions, the open keep-out
-Liberty     timing model of the block at the sign-off corners (SS, TT and FF),
-            with the macros' typical-only timing inside
-netlist     Verilog after scan stitching and repair, with the fakeram instances
-SPEF        parasitics of the routed block
-SDC         the block's constraints for the functional and shift modes
-==========  ==========================================================================
+====================  ==========================================================================
+View                  Contents
+====================  ==========================================================================
+``sce.gds``           layout of the block, as the flow wrote it. The 17 fakeram macros are
+                      references to empty structures of their names, because the kit has only
+                      their abstract (LEF). Their layout is merged from the memory's own GDS
+``sce.lef``           abstract: outline, pins with their layers, obstructions on M1 to M7 with
+                      the keep-out open on M1 to M5, VDD and VSS on M8 and M9
+``sce_ss.lib``,       timing models at SS, TT and FF with the clock insertion and the port
+``sce_tt.lib``,       arcs, written from the functional constraints without the ports'
+``sce_ff.lib``        driving cell, with the macros' typical-only timing inside
+``sce.v``             netlist after scan stitching and repair, with the fakeram instances and
+                      without physical cells (tap, fill, decap)
+``sce_physical.v``    the same with every physical cell and the supply connections
+``sce.spef``          parasitics of the flow's OpenRCX extraction, the one the sign-off
+                      repeats. The kit's rules have one corner, so it serves SS, TT and FF
+``sce_func.sdc``,     the block's constraints for the functional and shift modes, written by
+``sce_shift.sdc``     ``write_sdc`` with every figure evaluated and nothing sourced. Port
+                      budgets refer to the register nearest the mean arrival at all three
+                      corners, and the header gives each clock's mean arrival
+``scan_chains.rpt``   the chains in shift order, traced on the routed netlist and checked
+                      against the flow's stitching report
+====================  ==========================================================================
 
-Timing figures that depend on the fakeram models rest on a typical-only,
-abstract SRAM view and are estimates.
+The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
+and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
+``lef_pins.log``, and ``README.txt`` with the database's digest. At SS the
+stand-alone functional constraints give the sign-off's worst slack (+11.6 ps
+setup, +21.5 ps hold), and the sampled port slacks lie within 4.4 ps of those
+of the source constraints, which choose their reference register for SS alone
+there.
+
+
+Clock to output of m_out_tvalid
+-------------------------------
+
+The clock to output of ``m_out_tvalid`` rose by about 100 ps between the r05
+and r07 models (rising edge at the table's smallest load: 567, 415 and 330 ps
+at r05, 669, 504 and 410 ps at r07, at SS, TT and FF). A model's output arc is
+the slowest path from the clock pin to the output. At r07 that path does not
+start at the output register but at the core reset synchronizer. The output is
+``out_tvalid & core_reset_n`` (a ``NOR2`` of the register's inverted output and
+the inverted reset), and the reset input of that gate hangs two ``BUFx5`` levels
+deep in the buffer tree that placement repair built for the synchronous reset
+of the core's flip-flops.
+
+Timed on the r07 database with its SPEF, at SS, with the sign-off's derate and
+a 4 fF load:
+
+==========================================  ==================  ====================
+Part                                        Reset synchronizer  Output register
+==========================================  ==================  ====================
+clock pin to the register's clock pin       340.1 ps            337.9 ps
+clock to output of the register             71.7 ps             87.5 ps
+test-mode select (``AO21x2``, SLVT)         42.9 ps             -
+reset tree, two ``BUFx5`` and the wires     159.8 ps            -
+up to the ``NOR2``
+``NOR2``                                    40.1 ps             41.4 ps
+port buffer (``BUFx4``)                     48.2 ps             48.2 ps
+wire to the pin                             9.8 ps              9.8 ps
+arrival at the pin                          712.6 ps            524.8 ps
+==========================================  ==================  ====================
+
+At TT and FF the two paths arrive at 532.2 and 390.6 ps and at 432.6 and
+314.9 ps. The clock insertion, the register's clock to output, the port buffer
+and the wire are nearly the same for both paths, so none of them separates the
+two.
+
+The r05 database no longer exists. The trial of the r07 flow on r05's RTL
+(commit 0f5961d, the ``grid-m7`` branch of the r06 record, 7 threads, routed
+globally) has the same gate on the test-mode select's own net, with no
+buffer between them. At its global route the reset path reads 614.8 ps at SS
+against 741.3 ps at r07's global route, and the output register's path 586.0
+against 544.1 ps. Of the 126.5 ps, the two reset-tree buffers add 154.2 ps,
+the clock reaches the synchronizer 10.8 ps later, the faster select, gate and
+port buffer give back 40.2 ps, and the register and the pin wire add 1.6 ps. The flow stages of the trial and of r07
+are the same, so the different tree follows from the review RTL, which
+changed the loads of the core reset and the gates of the two ``tready``
+outputs, and from the thread count of placement. The rise of the model is
+therefore the reset path, about 160 ps of reset tree at SS less what the
+faster cells give back.
+
+The path starts at the reset's release and cannot move the output, because
+the output register is held at 0 by the same reset through the releasing edge.
+The model takes it all the same. Its ``m_out_tvalid`` arc lies about 190 ps
+above that of the output register at SS, and the arcs of ``s_act_tready`` and
+``s_wgt_tready`` come from the same path.
+
+
+Open items
+----------
+
+The block is not signed off. The sign-off of r07 failed on items that stand
+in ``signoff/pending``, and the hand-off views are those of r07 until the
+closing run replaces them.
+
+* Data-pin slew after extraction exceeds the 320 ps Liberty limit on 48 to 62
+  pins a corner (worst 373.6 ps at SS), on two repair nets with 106 and 94
+  loads and two hold buffers. The slew repair on the routed block
+  (``make flow-eco``, variant ``eco``) was stopped before it finished, so no
+  ``eco`` views exist.
+* Clock-pin slew at TT is 73.9 ps against 60 ps on 6 of 8,829 pins, in both
+  modes.
+* The layer RC table's unassigned-wire value lies 5.7% above extraction, and
+  M7 carries too little wire to be measured (Sokolovite-SCE flow set-up).
+* The stage margins miss at placement, clock tree and global route (8, 24 and
+  92 of 200 endpoints outside).
+* The size limit row of the lock stands in ``signoff/pending``.
+* The models' input checks lack the block's internal derate, their output
+  minimum delays are the maximum arcs, and three handshake outputs take the
+  reset release path (Models against the block). A false path from the reset
+  synchronizer's release to those outputs, with its reason, would need a
+  model writer that honours it, and is not made.
+* The LEF exposes the M8 straps as supply pin shapes, while the routed block's
+  own supply pins are the M9 straps.
+* Figures through the fakeram macros, and the macros' power, rest on their
+  typical-only views and the stated SRAM figures, and are estimates.
+* The bench drives ``cfg_clk`` at one fixed phase to ``core_clk``, so the
+  crossings are not tried at other phases.
+* In test mode the control logic reads the core-reset pin directly, so a core
+  reset pulse there that spans no ``cfg_clk`` edge leaves the core refusing
+  starts until its next reset. The specification does not state this.
+* The activation and weight inputs take one beat a cycle plus one idle cycle a
+  chunk, and the output streamer needs 10 to 15 cycles for a dense 32-value
+  chunk, a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
+* The scan shift simulation checks each chain's continuity, length and
+  inversion, not the order of its flip-flops, and has no timing.
