@@ -52,7 +52,7 @@ Open items and known weaknesses:
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification's unit cell counts are estimates made before synthesis. The measured block is 33% larger (r01).
-- The hand-off views (`make flow-handoff`: abstract LEF and a timing model for each corner, each from a session of its own) were written from the r07 database, which is not signed off. Their clock-to-output of `m_out_tvalid` (669, 504 and 410 ps at SS, TT and FF) is about 100 ps above the r05 views', and the difference has not yet been traced.
+- The hand-off views (`make handoff`) are built from the r07 database, which is not signed off. Their clock-to-output of `m_out_tvalid` (669, 504 and 410 ps at SS, TT and FF) is about 100 ps above the r05 views', because the output's reset gate now hangs two buffer levels deep in the synchronous-reset tree, and the models' arcs of the three reset-gated handshake outputs come from the reset release path (integration notes, Clock to output of m_out_tvalid). The models' input checks carry none of the block's internal derate and read up to 38 ps of setup more than the block at SS.
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
@@ -72,6 +72,7 @@ Open items and known weaknesses:
 | Floorplan and scan rules | `make check-floorplan` (CI: `check-floorplan-ci`) | `make check-floorplan-bad`, in CI: `tests/cases/floorplan_bad/` (R90 and off-grid macros, a flip-flop and rows in the keep-out, wrong pin edges, M9 allowed) |
 | Scan shift simulation through all 16 chains of the routed netlist (Icarus, cells from the kit's Liberty) | `make scan-shift` | `make scan-shift-bad`: a copy of the netlist with one chain cut, one with an SI moved to another chain, and a chain report with one length off by one |
 | SLVT share, utilization, layer RC against extraction, correlation of the 500 worst setup paths, stage margins of the 200 worst endpoints | `make own-checks` | `make own-checks-bad`: an SLVT copy of the placed block, a 50% utilization limit, an M3 table 10% high, an estimate from a table 1.5 times the platform's, and the SLVT copy as the placement stage |
+| The hand-off LEF's pins have the routed block's names, directions, uses and layers | `make handoff` | `make handoff-bad`: copies of the LEF with a pin on another layer, a pin of the other direction and a pin left out |
 | Landing checks after global placement (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) | `make flow-ci` | a misspelled port in the SDC, missing output delays, an R90 or unplaced macro and a disconnected VDD pin, each made once while the checks were written |
 
 The stage-margin check already fails on the real block, so its bad input shows the change being seen (112 of 200 endpoints outside) rather than a pass turning into a failure. The layer RC check fails on M7, which carries too little wire on this block to measure. The shift-mode endpoint check of `flow-ci` prints NOT CHECKED, because OpenSTA gives no clock edge to registers behind a clock gate whose test enable is held at 1. In the same CI run, `signoff run --early` on the placed database checks unconstrained endpoints in both modes (items endpoints/func and endpoints/shift of its constrained check), and they pass. The scan-chain rule of the floorplan script prints NOT CHECKED on a block whose chains are not yet stitched (CI stops before the clock tree), and passes on the routed block. `make check-floorplan-chain-bad` takes one scan input of the routed block off its chain, and the rule rejects it ("chain 13 breaks after 117 flip-flops").
@@ -89,13 +90,13 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `make async-reads`, `async-reads-bad` | the check that only the synchronizer samples the core-reset flag, and its bad input |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the flow by stage, in `build/flow/`, each with its timing report and layout picture in the flow's reports |
 | `make flow-eco` | repair_design again on the extracted routed block, rerouting only the nets that it changes, as the flow variant `eco` |
-| `make flow-handoff` | the abstract and the SS, TT and FF timing models of the routed block (`HANDOFF_VARIANT`, `base` by default) |
+| `make handoff`, `handoff-bad` | every hand-off view of the routed block in `build/handoff/` (`HANDOFF_VARIANT`, `base` by default), and the LEF pin check's rejection of bad copies |
 | `make flow-ci` | synthesis through global placement with the landing checks |
 | `make check-floorplan` | the floorplan and scan rule script on the placed block |
 | `make function` | the bench, coverage and mutant checks, as CI runs them |
 | `make check-floorplan-final` | the floorplan and scan rules on the routed block |
 | `make scan-shift`, `own-checks` | the project's own checks on the routed block |
-| `make signoff` | the level from a clean checkout: the flow to GDS, `signoff run signoff/sce.toml`, and the project's own checks |
+| `make signoff` | the level from a clean checkout: the flow to GDS, `signoff run signoff/sce.toml`, the hand-off views and the project's own checks |
 
 `NUM_CORES` sets the thread count of the flow, 8 by default as in CI and in every run record from r04 on. Runs repeat exactly at a fixed count, so the default reproduces the records.
 
@@ -117,5 +118,5 @@ The stage-margin check already fails on the real block, so its bad input shows t
 | `flow/` | ORFS configuration, cell lists, technology set-up, constraints and hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, integration notes and review table |
+| `doc/` | specification, interface, integration notes, the flow set-up that later blocks take over, and the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
