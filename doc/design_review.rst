@@ -198,6 +198,85 @@ first full pass are those of run r05 in ``runs/``.
      - ``test=core_reset`` (``test=short_core_reset`` alone: 40 offsets
        around the request's arrival), which passed before and after
 
+The clock distribution was redesigned after r07 (Sokolovite-SCE specification,
+Clock distribution) and read again in the same way, by a reviewer given only
+the requirements and the changed clocking sections (rows 18 to 23). The cases
+were worked with the kit's Liberty figures. Run r08 is the trial of the tree
+on the tree stage and r09 the closing run in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - Scan shift at FF: an ungated register whose chain successor sits on
+       a gate copy under the same parent sees the copy's delay as skew
+       (about 55 ps against 75 ps of required hold with derate and
+       uncertainty), so most chain links between leaves miss hold. The
+       chains were stitched in placement order before the copies existed.
+     - High
+     - The chains are stitched after the tree, leaf by leaf, so that a
+       shift path mostly stays within one leaf. Hold is repaired with
+       ``scan_en`` free (the shift paths included).
+     - r08 trials: 5,130 hold endpoints before repair with the old order
+       on the r07 placement, 2,654 with the new order. Hold at FF in shift
+       mode by sign-off on r09.
+   * - 19
+     - Functional hold at FF from free-clock control bits into gated
+       registers, with the copy's delay between them (about -12 ps with one
+       gate of logic). The hold budget counted macro pins only.
+     - Medium
+     - Hold is repaired at FF in both modes from the tree stage on. The
+       count of hold buffers is recorded for each run.
+     - r09 hold buffers and hold slack at FF in both modes
+   * - 20
+     - The insertion targets counted the leaf buffer or the gate copy, not
+       both, took 10 ps of trunk wire where 16 ps is right (and wire does
+       not scale at FF), and allowed copies of 24 registers within 30 um,
+       up to 38 fF and 75 ps at SS.
+     - Medium
+     - Copies take at most 16 registers within 24 um (about 20 fF). The
+       targets were derived again from the stage delays of the trial on the
+       new placement, with the trunk wire unscaled.
+     - ``make own-checks`` (clock_tree at SS and FF, tree stage and
+       extracted), r09
+   * - 21
+     - The port budgets count from the mean arrival. With the gated and
+       ungated groups apart by a copy's delay, a stream input whose
+       register lies in the early group loses 41 to 60 ps at SS.
+     - Medium
+     - No change to the constraints. The builder balances the two groups
+       (mean arrivals about 5 ps apart at FF in the first trial),
+       and sign-off checks the port budgets and the skew at the port
+       registers.
+     - Sign-off ports and slack items on r09
+   * - 22
+     - An SRAM's clock copy of a ``BUFx4`` leaf gives 62 ps of slew into
+       25 fF at TT and runs 23 ps late at SS.
+     - Low
+     - Every SRAM clock gets a ``BUFx12`` of its own.
+     - Sign-off clocks slew at TT on r09
+   * - 23
+     - The ``cfg_clk`` tree grouped buffers four at a time with no bound on
+       distance, so a 100 um leg adds about 42 ps at every corner.
+     - Low
+     - Groups above the leaves are bounded to 60 um where the buffers lie
+       that close.
+     - ``make own-checks`` (clock_tree, cfg_clk), r09
+
+The reviewer also worked cases that hold: the macro input pin count (1,322)
+and their hold at FF, the macro clock slew with a ``BUFx8`` copy, clock-gating
+setup at the copies (about 820 ps left for the enable logic, more than with
+the gates at the root), clock-gating hold while a copy and the register that
+launches its enable sit at the leaf level, the gates' glitch freedom in both
+modes, the copies' test enable, and the crossings, whose multi-bit transfers
+keep at least two core cycles behind their synchronized request.
+
 The runs ``test=backpressure`` and ``test=saturation`` cover rules of the
 specification (output backpressure, accumulator saturation) that no finding
 concerns.

@@ -541,7 +541,7 @@ Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 14 hold the ``core_clk`` flip-flops, balanced in length, and chain 15 holds the
 ``cfg_clk`` flip-flops. No chain crosses a domain, so no lockup latch is needed.
 The flow swaps the flip-flops to their scan twins (``DFFHQN`` to ``SDFH``) after
-the floorplan and stitches the chains in placement order. The six
+the floorplan and stitches the chains after the clock tree. The six
 asynchronous-reset flip-flops of the three reset synchronizers have no scan
 twin and stay off the chains, and no chain ends on a synchronizer's first
 stage. In the RTL ``scan_out`` is tied low.
@@ -674,31 +674,34 @@ three parts (``flow/cts/clock_design.tcl``, ahead of the tree builder):
 
 * A trunk of two ``BUFx16f`` root buffers on the straight line from the pin to
   that centre, at most 60 um apart.
-* The clock gates, copied so that each copy drives at most 24 registers within
-  30 um directly, and placed at the centre of its registers. A copy drives no
-  tree of its own and is sized by its load (``ICGx2``, ``ICGx3`` or ``ICGx4``,
-  LVT). The 109 gates of the netlist become about 470.
+* The clock gates, copied so that each copy drives at most 16 registers within
+  24 um directly (about 20 fF with the wire), and placed at the centre of its
+  registers. A copy drives no tree of its own and is sized by its load
+  (``ICGx2``, ``ICGx3`` or ``ICGx4``, LVT). The 109 gates of the netlist become
+  about 580.
 * The tree builder's H-tree below the trunk, with ``BUFx4``, ``BUFx8`` and
   ``BUFx12`` (LVT), sink clustering by region and a non-default rule (double
   spacing) on the upper half of the levels. Its sinks are the gate copies and
-  the ungated registers, which it balances as two groups.
+  the ungated registers. It builds one tree for each group and balances the
+  two, so a gate copy takes the place of a leaf buffer and no delay chain is
+  needed.
 
 ``cfg_clk`` enters on the south edge and gets a small tree of its own, built
 by the same script and never by the tree builder. Leaf buffers (``BUFx8``)
 drive at most 16 registers within 25 um, and each level above (``BUFx12``)
-takes at most four buffers of the level below, up to a single root. Every
-register sits at the same depth.
+takes at most four buffers of the level below within 60 um where they lie
+that close, up to a single root. Every register sits at the same depth.
 
-The macros' clock pins are taken off the clock net before the tree is built and
-joined to the nearest leaf net of the ungated ``core_clk`` tree after it, so
-each macro is clocked with the registers around it. Each macro clock pin
-(25 fF) then gets a leaf buffer of its own, a copy of that leaf's buffer on the
-same parent net, and every buffered leaf net whose sinks span more than 40 um
-is split by a second copy that takes the farther half of them. Both keep the
-clock-pin slew at TT under its 60 ps limit without adding a level. The
-constraints are then read again with the tree built, so that the port budgets
-count from the tree's mean arrival, and setup and hold are repaired at SS and
-FF.
+The macros' clock pins are taken off the clock net before the tree is built.
+After it, each gets a ``BUFx12`` of its own beside it, on the parent net of the
+nearest leaf of the ungated ``core_clk`` tree, so each macro is clocked with
+the registers around it. Every buffered leaf net whose sinks span more than
+40 um is split by a copy of its buffer that takes the farther half of them.
+Both keep the clock-pin slew at TT under its 60 ps limit without adding a
+level. The scan chains are then stitched leaf by leaf (Scan stitching), the
+constraints are read again with the tree built, so that the port budgets
+count from the tree's mean arrival, and slew, setup and hold are repaired at
+SS and FF.
 
 Clock wires are estimated at the mean OpenRCX figure of the clock nets of run
 r07 (51.2 ohm/um and 0.148 fF/um, vias included), which the builder also uses
@@ -707,33 +710,38 @@ to size its levels.
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The targets follow from the stage count. The stage delays are those of the
-trial tree on the r07 placement (run r08 in ``runs/``), about 37 ps for a
-loaded ``BUFx12`` or ``BUFx16f`` level at SS and 60% of that at FF.
+The targets follow from the stage count and the stage delays of the trial
+trees on the r09 placement (run r08 in ``runs/``, placement estimate).
 
-=================================  =============  =======================================
-Part of a ``core_clk`` path        SS             Basis
-=================================  =============  =======================================
-pin transition                     30 ps          port driving cell
-trunk, two stages                  80 ps          52 um each, 10 ps of wire and the buffer
-builder's root and levels          150 to 220 ps  four to six levels
-leaf buffer or gate copy           35 to 50 ps    ``BUFx8`` with 10 loads, ``ICGx4`` with 24
-insertion                          295 to 380 ps  sum
-=================================  =============  =======================================
+==============================  ==============  ==============  ==================================
+Stage of a ``core_clk`` path    SS              FF              Basis
+==============================  ==============  ==============  ==================================
+pin transition                  29 to 34 ps     19 to 23 ps     port driving cell
+trunk, two ``BUFx16f``          79 to 91 ps     54 to 63 ps     52 um each, 16 ps of wire that
+                                                                does not scale with the corner
+builder's root and levels       150 to 230 ps   95 to 140 ps    root and four to six levels,
+                                                                26 to 53 ps each at SS
+leaf ``BUFx8`` or gate copy     20 to 66 ps     11 to 30 ps     1 to 16 loads
+macro ``BUFx12``                30 to 50 ps     18 to 30 ps     25 fF, in place of a leaf
+insertion                       300 to 420 ps   190 to 270 ps   sum
+==============================  ==============  ==============  ==================================
 
-The skew is one level of depth between the gate copies and the ungated
-leaves, plus the wire differences within a level, about 80 ps at SS. The
-``cfg_clk`` tree has four levels below its pin, so its insertion is 4 x 37 ps
-plus the pin and the wire to the root. Its skew comes from wire length alone.
+A gated register sits below five builder stages and its gate copy, an
+ungated one below seven builder stages, the builder's balance between the two
+groups. The skew is about two level delays, one for the spread of a level's
+load and one for the macro buffers' heavier load, plus the wire differences
+within a level. The ``cfg_clk`` tree has four levels below its pin, 40 to
+55 ps each at SS with up to 60 um of wire, so its insertion is 190 to 260 ps
+at SS and its skew comes from the leaf loads and wire lengths.
 
-==========  ======  ===================  ============
+==========  ======  ===================  ==============
 Clock       Corner  Insertion            Skew
-==========  ======  ===================  ============
-core_clk    SS      260 to 400 ps        at most 80 ps
-core_clk    FF      150 to 250 ps        at most 50 ps
-cfg_clk     SS      120 to 260 ps        at most 60 ps
-cfg_clk     FF      70 to 160 ps         at most 40 ps
-==========  ======  ===================  ============
+==========  ======  ===================  ==============
+core_clk    SS      300 to 450 ps        at most 100 ps
+core_clk    FF      190 to 300 ps        at most 75 ps
+cfg_clk     SS      170 to 280 ps        at most 60 ps
+cfg_clk     FF      100 to 190 ps        at most 45 ps
+==========  ======  ===================  ==============
 
 Insertion is the clock arrival at the clock pins of the flip-flops and macros,
 and skew is the latest less the earliest of them in one clock. ``make
@@ -744,10 +752,13 @@ table.
 Scan stitching
 ~~~~~~~~~~~~~~
 
-The chains are stitched after detailed placement, ahead of the clock tree. The
-flip-flops of each domain are ordered along horizontal bands 5.4 um tall,
-alternately west to east and east to west, and cut into chains of equal
-length. A synchronizer's second stage always follows its first. Each
+The chains are stitched once the clock tree is built, so that a shift path
+mostly joins two registers of one clock leaf (a leaf buffer or a gate copy)
+and sees only the skew within it. The leaves of each domain are ordered by
+their centres along horizontal bands 16.2 um tall, alternately west to east
+and east to west, the registers of each leaf along bands 5.4 um tall, and the
+result is cut into chains of equal length. A synchronizer's second stage
+always follows its first. Each
 ``scan_in`` and ``scan_out`` port has a ``BUFx4`` beside its pin. The chain
 order is written to ``scan_chains.rpt`` in the flow's reports.
 

@@ -87,10 +87,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair and legalize
-# The electrical repair runs ahead of the timing repair, since its buffers on
-# the scan and gate enable nets would undo hold fixes made before them.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# repair_design straight after the stitching stops with a crash in this
+# OpenROAD, so the timing repair runs first. The electrical repair then
+# buffers the scan and gate enable nets, and hold is repaired again after it.
 repair_timing_helper
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing_helper -hold
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # hand-off views of a routed variant, built into build/handoff/VARIANT
-HANDOFF_VARIANT ?= base
+HANDOFF_VARIANT ?= eco
 HANDOFF_CORES ?= 4
 HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/sce/$(HANDOFF_VARIANT)
 HANDOFF_REPORTS = $(FLOW_WORK)/reports/asap7/sce/$(HANDOFF_VARIANT)
