@@ -113,6 +113,7 @@ ECO_INPUTS = $(FLOW_STAMPS)/final $(FLOW_DIR)/eco/repair_slew.tcl $(FLOW_DIR)/sd
 flow-eco: flow-final
 	$(call flow_stage,eco,$(ECO_INPUTS),../eco/6_final.gds,run RUN_SCRIPT=$(FLOW_DIR)/eco/repair_slew.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds FLOW_VARIANT=eco,$(HOLD_DONT_USE),$(NUM_CORES),SCE_ECO_FROM=$(FLOW_RESULTS) SCE_FLOW_DIR=$(FLOW_DIR) $(ORFS_BACKEND))
 	@for stage in 3_place 4_1_cts 4_cts 5_1_grt; do ln -f $(FLOW_RESULTS)/$$stage.odb $(FLOW_WORK)/results/asap7/sce/eco/$$stage.odb || exit 1; done
+	@cp $(FLOW_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/sce/eco/scan_chains.rpt
 	@SCE_REPORT_STAGE=6_final $(ORFS_BACKEND) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null 2>&1 \
 		&& cat $(FLOW_WORK)/reports/asap7/sce/eco/6_final_summary.rpt \
 		|| { echo "flow: the eco report failed"; exit 1; }

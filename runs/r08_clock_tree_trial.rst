@@ -1,5 +1,5 @@
-r08: designed clock distribution, tried on the r07 placement
-===========================================================
+r08: designed clock distribution, tried at the tree stage
+========================================================
 
 The r07 tree is the tree builder's own H-tree from the west pin. Its 109 clock
 gates are the sinks of a first-level tree of their own, each drives a tree of
@@ -79,9 +79,52 @@ The pictures are drawn by ``flow/report/clock_picture.tcl``: blue
 grey dots for registers. The long green legs of the r07 ``cfg_clk`` tree are
 gone in the trial.
 
+Second round, on the new placement
+----------------------------------
+
+The plan was then read by a reviewer (Sokolovite-SCE design review, rows 18
+to 23). The chains were stitched in placement order before the copies
+existed, so most shift paths joined registers of different leaves, and the
+copies of 24 registers within 30 um could reach 38 fF. Three trees were built
+on the placement of run r09 (content of commit d87822d up to placement), with
+the fitted clock wire estimate, and the chains stitched after the tree, leaf by
+leaf:
+
+* c1: copies of at most 16 registers within 24 um, SRAM clocks on a
+  ``BUFx8`` of their own.
+* c2: as c1 with copies of 24 registers within 30 um.
+* c3: as c1, SRAM clocks on a ``BUFx12``, and the repair order of the closing
+  run.
+
+In c1 and c2, repair_design ran after the hold repair and its buffers on the
+scan and gate enable nets left hold at -11.1 ps, so c3 repairs timing, then
+slew, then hold again. Run straight after the stitching, repair_design
+stopped with a segmentation fault in ``dbITerm::getInst`` (removing the tie
+cells through the timer's own commands did not help), which is why timing is
+repaired first.
+
+=====================================  =============  =============  =============
+Figure                                 c1             c2             c3
+=====================================  =============  =============  =============
+gate copies                            583            477            583
+core_clk insertion at SS               344 to 432 ps  335 to 432 ps  344 to 429 ps
+core_clk skew at SS / FF               87 / 71 ps     97 / 78 ps     84 / 71 ps
+cfg_clk skew at SS / FF                49 / 40 ps     49 / 40 ps     49 / 40 ps
+hold endpoints before repair           2,654          2,545          2,642
+hold buffers inserted                  131            5              129 and 5
+worst hold after the stage (FF)        -11.1 ps       -11.1 ps       +6.8 ps
+worst setup after the stage (SS)       +9.7 ps        +9.1 ps        +10.1 ps
+worst clock-pin slew at TT             n/m            n/m            41.1 ps
+=====================================  =============  =============  =============
+
+Stitching by leaf halves the hold endpoints and leaves about a twentieth of
+the hold buffers of the first trial. The smaller copies of c1 give 10 ps less
+skew than those of c2, and c3 is the tree of the closing run. The latest pin
+in all three is the clock of ``u_fetch.g_wgt_mask[0]``, the 84 um SRAM at the
+east end of the north row.
+
 Not checked
 -----------
 
-This is a tree-stage trial. It was not routed or extracted, and the trial tree
-was sized with the r07 clock wire estimate. The closing run builds it with the
-fitted estimate, and its record gives the figures after extraction.
+These are tree-stage trials. None was routed or extracted. The closing run
+r09 gives the figures after extraction. "n/m" marks a figure not measured.

@@ -3,8 +3,8 @@
 # spread far, misses it. Each SRAM gets a BUFx12 of its own on the parent net
 # of its leaf (a copy of a BUFx4 leaf would give 62 ps into 25 fF at TT), and
 # each long leaf is split by a copy of its buffer that takes the farther half
-# of its sinks. No level is added, so
-# the arrivals stay close to the rest of the tree.
+# of its sinks. No level is added, so the arrivals stay close to the rest of
+# the tree.
 
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
