@@ -557,7 +557,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized for 54% starting utilization, 1.5:1 wider than tall.
+The plan sized the outline for 54% starting utilization, 1.5:1 wider than
+tall, from the estimate below.
 
 =========================  =============  ==============================================
 Item                       Figure         Derivation
@@ -575,11 +576,31 @@ Rows outside macros and    20,640 um2     holds the cells at about 31% density
 keep-out
 =========================  =============  ==============================================
 
-The outline is finally derived from the measured netlist after the scan swap,
-not from this estimate, and snapped to the placement grid (0.054 by 0.270 um
-sites). A scan flip-flop is 0.3645 um2 against 0.2916 um2, so 1,000
-flip-flops add 73 um2 of cells and about 135 um2 of core. The measured outline
-is recorded in the floorplan run record in ``runs/``.
+The outline was derived once, from the netlist of the frozen RTL (run r07),
+and is fixed in the flow settings (``SCE_CORE_WIDTH`` and
+``SCE_CORE_HEIGHT``), so that a later netlist change moves the utilization and
+never the outline.
+
+=========================  ======================  ==========================================
+Item                       Figure                  Derivation
+=========================  ======================  ==========================================
+Standard cells             8,666 um2               synthesized netlist, flip-flops at the
+                                                   size of their scan twins
+Macros                     12,640 um2              as above
+Core area at 54%           39,455 um2              (cells + macros) / 0.54
+Width at 1.5:1             243.324 um              sqrt(1.5 x area), in whole 0.054 um sites
+Height                     163.080 um              area / width is 162.15 um, raised to 604
+                                                   rows of 0.270 um so that the north row
+                                                   ends within one row of the top edge
+Core                       243.324 x 163.080 um    39,681 um2, 53.7% at the floorplan
+Die                        247.644 x 167.400 um    2.16 um margin on each side (the first
+                                                   origin on both the row and the M4 grid),
+                                                   41,456 um2
+=========================  ======================  ==========================================
+
+The die area is the specification's outline goal (at most 41,460 um2). A scan
+flip-flop is 0.3645 um2 against 0.2916 um2, so 1,000 flip-flops add 73 um2 of
+cells, or 0.2 points of utilization.
 
 The keep-out is reserved for the NPU's process monitor. It holds no cells,
 macros, rows or power straps, and only M6 and M7 may cross it.
