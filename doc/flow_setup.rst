@@ -267,22 +267,33 @@ stand in ``signoff/pending``.
 Figures of the closing run
 --------------------------
 
-The figures above are those of r07. The closing run's figures replace them
-when it has been measured, each from the same command.
+The closing run is r09. Its figures are from the same commands as r07's.
 
-==================================  =================  ====================  ===========================
-Figure                              r07                Closing run           Command
-==================================  =================  ====================  ===========================
-layer RC error, M2 to M6            +3.7, -1.6, +0.6,  to be measured        ``make own-checks``
-                                    +4.4, +0.1%
-layer RC error, M7                  not measured       to be measured        ``make own-checks``
-unassigned wire error               -5.7%              to be measured        ``make own-checks``
-clock wire error                    +2.3%              to be measured        ``make own-checks``
-stage spread, placement             176.4 ps, 8 out    to be measured        ``make own-checks``
-stage spread, clock tree            73.0 ps, 24 out    to be measured        ``make own-checks``
-stage spread, global route          42.2 ps, 92 out    to be measured        ``make own-checks``
-routed setup at SS, hold at FF      +11.6, +3.9 ps     to be measured        ``signoff run``
-global route overflow, busiest      0, M2 33%          to be measured        ``make flow-grt``
+==================================  =================  =======================  ===========================
+Figure                              r07                r09                      Command
+==================================  =================  =======================  ===========================
+layer RC error, M2 to M6            +3.7, -1.6, +0.6,  +0.5, +0.2, +1.5, +0.9,  ``make own-checks``
+                                    +4.4, +0.1%        +0.5%
+layer RC error, M7                  not measured       not measured (1 net)     ``make own-checks``
+unassigned wire error               -5.7%              +0.7%                    ``make own-checks``
+clock wire error                    +2.3%              +2.6%                    ``make own-checks``
+stage spread, placement             176.4 ps, 8 out    243.6 ps, 1 out          ``make own-checks``
+stage spread, clock tree            73.0 ps, 24 out    37.1 ps, 0 out           ``make own-checks``
+stage spread, global route          42.2 ps, 92 out    36.2 ps, 84 out          ``make own-checks``
+mean stage difference, tree and     -25.8, -24.5 ps    -19.3, -25.2 ps          ``make own-checks``
+global route, margin included
+launch latency of the global-route  +39.9 ps           +32.6 ps                 ``make own-checks``
+estimate against extraction
+routed setup at SS, hold            +11.6, +3.9 ps     +18.7 ps, +10.1 ps       ``signoff run``
+global route overflow, busiest      0, M2 33%          0, M2 34.1%              ``make flow-grt``
 layer
-SLVT share                          7.7%               to be measured        ``make own-checks``
-==================================  =================  ====================  ===========================
+SLVT share                          7.7%               7.4%                     ``make own-checks``
+==================================  =================  =======================  ===========================
+
+At r09 the unassigned-wire and clock-wire values are those fitted on r07, and
+they lie within 1% and 3% of extraction. The clock-tree stage now meets its
+window. The global-route stage still misses, since its estimate reads about
+15 ps less slack than sign-off and the 10 ps margin adds to that, and the
+bias of the launch clock is not yet traced. A block that takes this set-up
+over should expect the global-route estimate to be pessimistic by this much,
+and judge its global-route slack with the margin set to 0.

@@ -26,22 +26,25 @@ to the block's clock pin with the insertion delay of the Liberty model.
 Clock       Corner  Mean arrival at   Model insertion,       Port registers off
                     the registers     min and max            the mean, at most
 ==========  ======  ================  =====================  =====================
-core_clk    SS      335.1 ps          242.9 to 347.8 ps      41.9 ps
-core_clk    TT      248.5 ps          185.1 to 266.2 ps      33.1 ps
-core_clk    FF      201.5 ps          151.7 to 221.7 ps      28.7 ps
-cfg_clk     SS      155.0 ps          105.2 to 151.1 ps      21.2 ps
-cfg_clk     TT      118.4 ps          83.2 to 123.5 ps       19.3 ps
-cfg_clk     FF      99.0 ps           70.3 to 108.2 ps       18.4 ps
+core_clk    SS      295.5 ps          241.8 to 300.9 ps      23.0 ps
+core_clk    TT      222.3 ps          186.5 to 234.9 ps      22.2 ps
+core_clk    FF      181.1 ps          154.5 to 197.8 ps      21.7 ps
+cfg_clk     SS      174.2 ps          131.1 to 157.4 ps      11.7 ps
+cfg_clk     TT      127.3 ps          100.9 to 123.8 ps      11.3 ps
+cfg_clk     FF      102.0 ps          83.4 to 104.0 ps       11.0 ps
 ==========  ======  ================  =====================  =====================
 
-The mean arrival and the skew of the port registers are those of the r07
+The mean arrival and the skew of the port registers are those of the r09
 sign-off (functional mode, after extraction). The insertion is the rising
-edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r07 timing
-models, which leave out the constraints' 5% derate (the derated span at SS is
-230.8 to 365.2 ps on ``core_clk``). The skew of the port registers against the
-mean is held to 50 ps on ``core_clk`` and 500 ps on ``cfg_clk``. The 109 clock
-gates are clocked earlier than the registers by design (Sokolovite-SCE
-specification, Clock tree) and are not counted here.
+edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r09 timing
+models, which leave out the constraints' 5% derate. The skew of the port
+registers against the mean is held to 50 ps on ``core_clk`` and 500 ps on
+``cfg_clk``. Over every flip-flop and macro clock pin of the block, with the
+derate, ``core_clk`` arrives at 292.4 to 341.7 ps at SS (49.3 ps of skew) and
+178.4 to 216.9 ps at FF (38.6 ps), and ``cfg_clk`` at 173.0 to 197.2 ps and
+100.2 to 119.8 ps (``make own-checks``, r09). The clock gates are copied among
+their registers and sit at the leaf level of the tree (Sokolovite-SCE
+specification, Clock distribution).
 
 Clock ratio
 ~~~~~~~~~~~

@@ -18,4 +18,6 @@ r04    378e403  detailed place    +27.9      0.0         17.5       n/r       n/
 r05    ad9d3b7  GDS, sign-off     +28.2      0.0         7.0        0         0 (138)    9,562.7    70,462  r05_first_full_pass.rst
 r06    e97fcba  ECO, stopped      n/r        n/r         n/r        0         623        9,562.7    70,462  r06_clock_slew_eco.rst
 r07    cbf053b  GDS, sign-off     +11.6      0.0         3.9        0         0 (0)      9,639.0    71,181  r07_second_pass.rst
+r08    c25336b  clock tree        +10.1      0.0         6.8        n/r       n/r        n/r        n/r     r08_clock_tree_trial.rst
+r09    f21f505  GDS, sign-off     +18.7      0.0         10.1       0         0 (0)      9,241.9    68,178  r09_closing_pass.rst
 =====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
