@@ -6,7 +6,8 @@ inside. Its outline is estimated in Sokolovite-SCE specification, Floorplan,
 and the measured outline is given in the run records in ``runs/`` and in the
 LEF. Ports, registers and the behaviour at the ports are given in
 Sokolovite-SCE interface. The figures below name the run that measured them.
-Run r07 is routed and extracted but not signed off (see Open items).
+Run r09 passes the sign-off command, but the block is not yet signed off (see
+Open items).
 
 
 Clocks and resets
@@ -130,40 +131,40 @@ The models count every arc from the clock edge at the block's clock pin, so the
 insertion delay is inside them. A setup figure is the time before that edge by
 which an input must have arrived at its pin, a hold figure the time after it
 for which the input must stay, and an output figure the time from the edge to
-the output at 4 fF. Each figure is the worst over the bits and both edges (r07
+the output at 4 fF. Each figure is the worst over the bits and both edges (r09
 models, ``ports_*.rpt`` of the hand-off views).
 
 ===================================  ========  ======  =========  =========  =========
 Ports                                Clock     Arc     SS         TT         FF
 ===================================  ========  ======  =========  =========  =========
-``s_act_tdata``, ``tvalid``,         core_clk  setup   13.5 ps    -25.3 ps   -42.5 ps
-``tlast``                                      hold    210.4 ps   166.9 ps   144.2 ps
-``s_wgt_tdata``, ``tvalid``,         core_clk  setup   4.7 ps     -29.5 ps   -37.2 ps
-``tlast``                                      hold    218.2 ps   173.6 ps   150.3 ps
-``m_out_tready``                     core_clk  setup   88.0 ps    44.1 ps    19.2 ps
-                                               hold    220.1 ps   174.6 ps   150.7 ps
-``cfg_req``, ``cfg_we``,             cfg_clk   setup   560.7 ps   386.2 ps   306.9 ps
-``cfg_addr``, ``cfg_wdata``                    hold    71.4 ps    66.1 ps    64.8 ps
-``scan_in[0]`` to ``[14]``           core_clk  setup   -80.0 ps   -45.8 ps   -23.9 ps
-                                               hold    218.9 ps   165.6 ps   143.5 ps
-``scan_in[15]``                      cfg_clk   setup   19.7 ps    24.9 ps    28.7 ps
-                                               hold    26.0 ps    10.6 ps    1.5 ps
-``m_out_tdata``, ``m_out_tlast``     core_clk  output  449.6 ps   336.5 ps   272.7 ps
-``m_out_tvalid``                     core_clk  output  675.8 ps   504.8 ps   410.5 ps
-``s_act_tready``                     core_clk  output  675.6 ps   499.9 ps   401.4 ps
-``s_wgt_tready``                     core_clk  output  664.7 ps   509.0 ps   418.6 ps
-``cfg_ack``, ``cfg_irq``,            cfg_clk   output  458.7 ps   344.8 ps   278.3 ps
+``s_act_tdata``, ``tvalid``,         core_clk  setup   63.8 ps    12.1 ps    -13.0 ps
+``tlast``                                      hold    204.8 ps   156.9 ps   132.3 ps
+``s_wgt_tdata``, ``tvalid``,         core_clk  setup   56.2 ps    0.7 ps     -23.1 ps
+``tlast``                                      hold    172.2 ps   138.9 ps   123.0 ps
+``m_out_tready``                     core_clk  setup   131.4 ps   67.0 ps    33.0 ps
+                                               hold    180.1 ps   145.2 ps   126.9 ps
+``cfg_req``, ``cfg_we``,             cfg_clk   setup   543.1 ps   377.5 ps   284.8 ps
+``cfg_addr``, ``cfg_wdata``                    hold    64.8 ps    53.4 ps    48.3 ps
+``scan_in[0]`` to ``[14]``           core_clk  setup   -60.5 ps   -41.4 ps   -31.0 ps
+                                               hold    216.1 ps   157.3 ps   124.2 ps
+``scan_in[15]``                      cfg_clk   setup   -49.7 ps   -38.5 ps   -31.5 ps
+                                               hold    88.1 ps    65.5 ps    53.3 ps
+``m_out_tdata``, ``m_out_tlast``     core_clk  output  500.1 ps   363.7 ps   285.0 ps
+``m_out_tvalid``                     core_clk  output  556.4 ps   407.3 ps   322.3 ps
+``s_act_tready``                     core_clk  output  601.3 ps   437.0 ps   342.2 ps
+``s_wgt_tready``                     core_clk  output  591.3 ps   454.9 ps   376.2 ps
+``cfg_ack``, ``cfg_irq``,            cfg_clk   output  469.8 ps   340.2 ps   265.4 ps
 ``cfg_rdata``
-``scan_out[0]`` to ``[14]``          core_clk  output  633.1 ps   474.4 ps   383.4 ps
-``scan_out[15]``                     cfg_clk   output  317.8 ps   236.9 ps   190.5 ps
+``scan_out[0]`` to ``[14]``          core_clk  output  658.9 ps   488.6 ps   389.4 ps
+``scan_out[15]``                     cfg_clk   output  316.0 ps   230.7 ps   181.0 ps
 ===================================  ========  ======  =========  =========  =========
 
 The three handshake outputs that a core reset forces low (``m_out_tvalid``,
 ``s_act_tready``, ``s_wgt_tready``) take their figure from the reset
 synchronizer's release path, not from their own registers (see Clock to output
 of m_out_tvalid). The reset pins appear as setup arcs, because the block bounds
-them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -279.9
-ps to ``core_clk``, -97.1 ps to ``cfg_clk``, ``cfg_rst_n`` -140.6 ps). The
+them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -244.2
+ps to ``core_clk``, -117.3 ps to ``cfg_clk``, ``cfg_rst_n`` -142.7 ps). The
 chip constrains them with a maximum delay of its own. ``scan_en`` and
 ``test_mode`` have no arc, because the functional constraints hold them at 0.
 Figures of paths that start or end at a fakeram macro rest on the macros'
@@ -177,30 +178,30 @@ the routed block with its SPEF at the same corner (``arcs_*.rpt`` of the
 hand-off views): the functional constraints with plain port delays from the
 clock edge at the pin and without drivers. The difference is the model's slack
 less the block's, so a positive difference means that the model is
-optimistic.
+optimistic. The figures are those of the r09 models and database.
 
 =======================================  ======================  ======================  ======================
 Ports and check                          SS                      TT                      FF
 =======================================  ======================  ======================  ======================
-data and control inputs, setup           +9.8 to +37.6 ps        +8.1 to +27.0 ps        +7.1 to +21.9 ps
-data and control inputs, hold            +10.1 to +28.4 ps       +8.3 to +20.6 ps        +7.2 to +16.3 ps
-outputs, maximum delay                   -7.8 to -5.2 ps         -5.1 to -3.6 ps         -3.6 to -2.7 ps
-outputs, minimum delay                   +14.9 to +43.9 ps       +10.4 to +26.9 ps       +7.7 to +20.0 ps
-``m_out_tvalid``, minimum delay          +204.7 ps               +153.3 ps               +124.3 ps
-``s_act_tready``, ``s_wgt_tready``,      +113.9, +99.5 ps        +85.0, +77.6 ps         +68.8, +64.4 ps
+data and control inputs, setup           +10.6 to +40.8 ps       +8.4 to +29.9 ps        +6.8 to +23.6 ps
+data and control inputs, hold            +10.5 to +27.1 ps       +8.5 to +19.4 ps        +6.9 to +15.1 ps
+outputs, maximum delay                   -7.7 to -5.2 ps         -5.0 to -3.6 ps         -3.5 to -2.7 ps
+outputs, minimum delay                   +12.2 to +47.2 ps       +8.7 to +27.6 ps        +6.4 to +18.4 ps
+``m_out_tvalid``, minimum delay          +122.8 ps               +88.6 ps                +67.9 ps
+``s_act_tready``, ``s_wgt_tready``,      +109.6, +76.8 ps        +74.7, +56.9 ps         +53.5, +46.2 ps
 minimum delay
-``core_rst_n``, ``cfg_rst_n``            +156.4, +170.9 ps       +126.0, +136.0 ps       +107.9, +114.9 ps
+``core_rst_n``, ``cfg_rst_n``            +168.2, +173.0 ps       +127.7, +130.5 ps       +104.1, +105.9 ps
 =======================================  ======================  ======================  ======================
 
 The models are written without the constraints' 5% derate on cells and nets,
 and a chip that times them applies its derate to their delay arcs but not to
 their setup and hold figures. The input checks therefore lose the derate of
-the block's own data and clock paths, and read up to 38 ps of setup and 28 ps
+the block's own data and clock paths, and read up to 41 ps of setup and 27 ps
 of hold more slack than the block at SS. The output delays take the chip's
 derate and lie within 8 ps of the block. Each output arc has one table, the
 slowest path, so the minimum delay at an output is that of the maximum. A
-receiver's hold check on a model output is therefore optimistic by 15 to 44 ps
-at SS, and by 100 to 205 ps on the three reset-gated handshake outputs. The
+receiver's hold check on a model output is therefore optimistic by 12 to 47 ps
+at SS, and by 77 to 123 ps on the three reset-gated handshake outputs. The
 reset pins' maximum delay ignores the clock latency in the block, while the
 model's setup arcs count it. Where these differences matter, the chip times
 the block from its netlist and SPEF.
@@ -220,12 +221,12 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
 ==========  ===============================================================  ======
 
 Buses are in bit order. The LEF gives the exact position of every pin. Each
-signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all (r07).
+signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all (r09).
 ``make handoff`` checks that the LEF's pins have the names, directions, uses
 and layers of the routed block's (``scripts/check_lef_pins.py``).
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
-Outline), reserved for the NPU's process monitor. At r07 it spans 196.776 to
+Outline), reserved for the NPU's process monitor. At r09 it spans 196.776 to
 247.644 um in x and 0 to 51.300 um in y in the block's coordinates, to the die
 edges. The block puts no cells, macros, rows or power straps there, and its own
 wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
@@ -233,10 +234,9 @@ except the keep-out, and M6 and M7 over the whole die, so the chip may use M1
 to M5 inside the keep-out. M8 and M9 carry only the supply pins, none of which
 enters the keep-out. No pin lies along the keep-out's span of the south edge.
 
-At r07 one signal net crosses the keep-out, on M6 and M7. It is a scan
-connection (``net22822``, from the repair buffer ``wire22824`` to the scan
-input of ``g_lane[5].u_lane.current_prefix[93]``). No instance and no supply
-shape lies inside (``keepout.rpt`` of the hand-off views).
+At r09 no signal net crosses the keep-out, and no instance and no supply
+shape lies inside (``keepout.rpt`` of the hand-off views). At r07 one scan
+connection crossed it on M6 and M7.
 
 
 Power
@@ -254,9 +254,9 @@ The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
 0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
 NPU's grid up to those pins adds to it, so the NPU's static budget is divided
 between the two levels. The block's share is its 21 mV a rail, and the NPU's
-grid up to the block's pins has the NPU's budget less 21 mV. At r07 the block
-uses 8.7 mV on VDD (1.24%) and 9.2 mV on VSS (1.32%) of its share, at the
-workload's power of 106.0 mW, about 151 mA a rail at 0.70 V. That power counts
+grid up to the block's pins has the NPU's budget less 21 mV. At r09 the block
+uses 8.7 mV on VDD (1.2431%) and 9.63 mV on VSS (1.3751%) of its share, at the
+workload's power of 105.8 mW, about 151 mA a rail at 0.70 V. That power counts
 the stated SRAM figures on top of the macros' own Liberty power, and is an
 estimate. Eight engines draw about 1.2 A a rail from the NPU's grid at the
 same workload.
@@ -280,7 +280,7 @@ Scan and test mode
 The block holds 16 scan chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``cfg_clk``, so each chain shifts on one clock and needs no lockup latch at
-chip level. At r07 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
+chip level. At r09 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
 chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
 input, so a chain of odd length delivers its input inverted. Each ``scan_in``
 and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
@@ -324,9 +324,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database of the flow
-variant ``HANDOFF_VARIANT`` (``base`` by default, ``eco`` once that variant is
-routed) into ``build/handoff/VARIANT/``, and ``make signoff`` runs it after the
-sign-off. It takes about 11 minutes on 4 threads (r07): nine OpenROAD sessions,
+variant ``HANDOFF_VARIANT`` (``eco`` by default) into
+``build/handoff/VARIANT/``, and ``make signoff`` runs it after the sign-off.
+It takes about 16 minutes on 4 threads (r09): nine OpenROAD sessions,
 each timing model and each model comparison in a session of its own with only
 that corner's Liberty loaded. ``make handoff-bad`` shows the LEF pin check
 rejecting a copy with a pin on another layer, one with a pin of the other
@@ -359,25 +359,71 @@ View                  Contents
 
 The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
 and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
-``lef_pins.log``, and ``README.txt`` with the database's digest. At SS the
-stand-alone functional constraints give the sign-off's worst slack (+11.6 ps
-setup, +21.5 ps hold), and the sampled port slacks lie within 4.4 ps of those
-of the source constraints, which choose their reference register for SS alone
-there.
+``lef_pins.log``, and ``README.txt`` with the database's digest. On the r09
+database at SS the stand-alone functional constraints give the sign-off's
+worst setup slack (+18.7 ps). Their worst hold slack is +10.9 ps, on the same
+path from ``scan_in[14]`` that the sign-off reads at +10.1 ps. Port slacks can
+differ a little between the two, because the source constraints choose their
+reference register for SS alone. The sampled port slacks lay within 4.4 ps of
+the source constraints' at r07, and this comparison was not repeated at r09.
 
 
 Clock to output of m_out_tvalid
 -------------------------------
 
+A model's output arc is the slowest path from the clock pin to the output. For
+``m_out_tvalid`` that path does not start at the output register but at the
+core reset synchronizer. The output is ``out_tvalid & core_reset_n`` (a
+``NOR2`` of the register's inverted output and the inverted reset), and the
+reset input of that gate is driven through the buffer tree that placement
+repair builds for the synchronous reset of the core's flip-flops. The path
+starts at the reset's release and cannot move the output, because the output
+register is held at 0 by the same reset through the releasing edge. The model
+takes it all the same, and the arcs of ``s_act_tready`` and ``s_wgt_tready``
+come from the same synchronizer.
+
+At r09
+~~~~~~
+
+The r09 models give 541.3, 400.9 and 319.5 ps at SS, TT and FF (rising edge
+at the table's smallest load, 2.88 fF), 128, 103 and 91 ps below the r07
+models. The reset release path still sets the arc. The slowest path to
+``m_out_tvalid`` starts at ``u_core_reset_sync.stage2`` and passes the
+test-mode select and the ``NOR2`` as at r07, but placement repair now puts a
+single ``BUFx3`` between the select and the gate instead of two ``BUFx5``
+levels.
+
+Timed on the r09 database with its SPEF, at SS, with the sign-off's derate and
+a 4 fF load:
+
+==========================================  ==================  ====================
+Part                                        Reset synchronizer  Output register
+==========================================  ==================  ====================
+clock pin to the register's clock pin       318.3 ps            322.2 ps
+clock to output of the register             67.7 ps             85.2 ps
+test-mode select (``AO21x2``, SLVT)         37.8 ps             -
+reset tree, one ``BUFx3`` and the wires     81.8 ps             -
+up to the ``NOR2``
+``NOR2``                                    47.1 ps             39.7 ps
+port buffer (``BUFx4``)                     50.9 ps             50.9 ps
+wire to the pin                             9.4 ps              9.4 ps
+arrival at the pin                          613.0 ps            507.4 ps
+==========================================  ==================  ====================
+
+At TT and FF the two paths arrive at 444.5 and 372.0 ps and at 349.2 and
+295.6 ps. The reset path lies 105.6 ps above the output register's at SS,
+against 187.8 ps at r07. Of the 82.2 ps by which the gap closed, the shorter
+reset tree gives 78.0 ps.
+The slowest paths to ``s_act_tready`` and ``s_wgt_tready`` start at the same
+synchronizer at all three corners (653.5 and 644.5 ps at SS).
+
+Rise between r05 and r07
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 The clock to output of ``m_out_tvalid`` rose by about 100 ps between the r05
 and r07 models (rising edge at the table's smallest load: 567, 415 and 330 ps
-at r05, 669, 504 and 410 ps at r07, at SS, TT and FF). A model's output arc is
-the slowest path from the clock pin to the output. At r07 that path does not
-start at the output register but at the core reset synchronizer. The output is
-``out_tvalid & core_reset_n`` (a ``NOR2`` of the register's inverted output and
-the inverted reset), and the reset input of that gate hangs two ``BUFx5`` levels
-deep in the buffer tree that placement repair built for the synchronous reset
-of the core's flip-flops.
+at r05, 669, 504 and 410 ps at r07, at SS, TT and FF). At r07 the reset input
+of the ``NOR2`` hung two ``BUFx5`` levels deep in the reset tree.
 
 Timed on the r07 database with its SPEF, at SS, with the sign-off's derate and
 a 4 fF load:
@@ -396,7 +442,7 @@ wire to the pin                             9.8 ps              9.8 ps
 arrival at the pin                          712.6 ps            524.8 ps
 ==========================================  ==================  ====================
 
-At TT and FF the two paths arrive at 532.2 and 390.6 ps and at 432.6 and
+At TT and FF the two paths arrived at 532.2 and 390.6 ps and at 432.6 and
 314.9 ps. The clock insertion, the register's clock to output, the port buffer
 and the wire are nearly the same for both paths, so none of them separates the
 two.
@@ -408,44 +454,55 @@ buffer between them. At its global route the reset path reads 614.8 ps at SS
 against 741.3 ps at r07's global route, and the output register's path 586.0
 against 544.1 ps. Of the 126.5 ps, the two reset-tree buffers add 154.2 ps,
 the clock reaches the synchronizer 10.8 ps later, the faster select, gate and
-port buffer give back 40.2 ps, and the register and the pin wire add 1.6 ps. The flow stages of the trial and of r07
-are the same, so the different tree follows from the review RTL, which
-changed the loads of the core reset and the gates of the two ``tready``
-outputs, and from the thread count of placement. The rise of the model is
-therefore the reset path, about 160 ps of reset tree at SS less what the
-faster cells give back.
-
-The path starts at the reset's release and cannot move the output, because
-the output register is held at 0 by the same reset through the releasing edge.
-The model takes it all the same. Its ``m_out_tvalid`` arc lies about 190 ps
-above that of the output register at SS, and the arcs of ``s_act_tready`` and
-``s_wgt_tready`` come from the same path.
+port buffer give back 40.2 ps, and the register and the pin wire add 1.6 ps.
+The flow stages of the trial and of r07 are the same, so the different tree
+follows from the review RTL, which changed the loads of the core reset and the
+gates of the two ``tready`` outputs, and from the thread count of placement.
+The rise of the r07 model was therefore the reset path, about 160 ps of reset
+tree at SS less what the faster cells gave back. At r07 the model's
+``m_out_tvalid`` arc lay about 190 ps above that of the output register at SS.
 
 
 Open items
 ----------
 
-The block is not signed off. The sign-off of r07 failed on items that stand
-in ``signoff/pending``, and the hand-off views are those of r07 until the
-closing run replaces them.
+Run r09 passes the sign-off command (SIGNOFF PASS), but the block is not yet
+signed off, because three of the project's own checks (``make own-checks``)
+fail on it. They stand in ``signoff/pending``.
 
-* Data-pin slew after extraction exceeds the 320 ps Liberty limit on 48 to 62
-  pins a corner (worst 373.6 ps at SS), on two repair nets with 106 and 94
-  loads and two hold buffers. The slew repair on the routed block
-  (``make flow-eco``, variant ``eco``) was stopped before it finished, so no
-  ``eco`` views exist.
-* Clock-pin slew at TT is 73.9 ps against 60 ps on 6 of 8,829 pins, in both
-  modes.
-* The layer RC table's unassigned-wire value lies 5.7% above extraction, and
-  M7 carries too little wire to be measured (Sokolovite-SCE flow set-up).
-* The stage margins miss at placement, clock tree and global route (8, 24 and
-  92 of 200 endpoints outside).
-* The size limit row of the lock stands in ``signoff/pending``.
-* The models' input checks lack the block's internal derate, their output
-  minimum delays are the maximum arcs, and three handshake outputs take the
-  reset release path (Models against the block). A false path from the reset
-  synchronizer's release to those outputs, with its reason, would need a
-  model writer that honours it, and is not made.
+* Clock insertion after extraction lies below the range derived in
+  Sokolovite-SCE specification, Insertion delay and skew. ``core_clk``
+  arrives at 292.4 to 341.7 ps at SS (at least 300 ps) and 178.4 to 216.9 ps
+  at FF (at least 190 ps). The skews (49.3 and 38.6 ps) are within their
+  bounds, and every figure at the tree stage lies inside its range. The range
+  was derived from the placement estimate's stage delays, which run 30 to
+  50 ps slower than extraction. The timing models carry the extracted
+  insertion given in Clocks and resets.
+* M7 cannot be measured for the layer RC table. Only one net of at least
+  5 um runs 90% on M7 (20 are needed), because the global router gives M7
+  0.16% of its capacity. M2 to M6 and both unassigned-wire values lie within
+  5% of extraction (Sokolovite-SCE flow set-up, Wire RC table).
+* The stage margins miss at placement, where one of the 200 worst endpoints
+  lies outside 60 ps (243.6 ps, not traced), and at global route, where 84
+  lie outside 25 ps. The global-route estimate lies about 15 ps below
+  extraction on these endpoints, and the flow's 10 ps margin adds to that
+  (Sokolovite-SCE flow set-up, Stage margins).
+
+These items remain for integration:
+
+* The hand-off views are built from r09's database of the flow variant
+  ``eco``, which the ECO stage passed on unchanged because extraction found
+  no slew or capacitance miss. ``README.txt`` of the hand-off views gives its
+  digest.
+* The models' arcs of the three reset-gated handshake outputs come from the
+  reset release path (Clock to output of m_out_tvalid). At r09 this makes a
+  receiver's hold check on the model optimistic at SS by 122.8 ps on
+  ``m_out_tvalid``, 109.6 ps on ``s_act_tready`` and 76.8 ps on
+  ``s_wgt_tready``. A false path from the reset synchronizer's release to
+  those outputs, with its reason, would need a model writer that honours it,
+  and is not made.
+* The models' input checks lack the block's internal derate, and their output
+  minimum delays are the maximum arcs (Models against the block).
 * The LEF exposes the M8 straps as supply pin shapes, while the routed block's
   own supply pins are the M9 straps.
 * Figures through the fakeram macros, and the macros' power, rest on their
@@ -460,3 +517,6 @@ closing run replaces them.
   chunk, a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 * The scan shift simulation checks each chain's continuity, length and
   inversion, not the order of its flip-flops, and has no timing.
+
+The fourth row of ``signoff/pending``, the size limit of the lock, concerns
+the synthesized netlist and not the hand-off views.

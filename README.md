@@ -56,7 +56,7 @@ Open items and known weaknesses:
 - Two mutants survive the draw (a clock gate's test enable inverted, and a lost reset on the sequencer's job-done flag). Both change nothing at the ports, so no port-level test can see them.
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification's unit cell counts are estimates made before synthesis. The measured block is 33% larger (r01).
-- The hand-off views are built from the r09 database (variant `eco`, which the ECO stage passed on unchanged). The models' arcs of the three reset-gated handshake outputs (`m_out_tvalid`, `s_act_tready`, `s_wgt_tready`) come from the reset release path, which sets them about 190 ps too slow (integration notes, Clock to output of m_out_tvalid). The models' input checks carry none of the block's internal derate.
+- The hand-off views are built from the r09 database (variant `eco`, which the ECO stage passed on unchanged). The models' arcs of the three reset-gated handshake outputs (`m_out_tvalid`, `s_act_tready`, `s_wgt_tready`) come from the reset release path, which sets them about 106 ps too slow at SS at r09 (integration notes, Clock to output of m_out_tvalid). The models' input checks carry none of the block's internal derate.
 - The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
