@@ -156,6 +156,13 @@ about 15 ps below sign-off on these endpoints and the flow's 10 ps margin adds
 to that. The one placement endpoint outside its window is not yet traced.
 These three items stand in ``signoff/pending``.
 
+``make signoff`` took 10,458 s and ended with exit 2, on the own checks'
+failures above. Every other step passed: the hand-off views (517 LEF pins
+agree), the floorplan rules and the rejection of a broken chain, the scan
+shift and its three bad netlists, the four-state check and its bad RTL, and
+``make own-checks-bad``, which rejected all six bad inputs (among them clock
+targets of 1 ps of skew).
+
 Not checked
 -----------
 
