@@ -163,6 +163,22 @@ shift and its three bad netlists, the four-state check and its bad RTL, and
 ``make own-checks-bad``, which rejected all six bad inputs (among them clock
 targets of 1 ps of skew).
 
+Release
+-------
+
+``signoff run signoff/sce.toml --release`` then ran on the same database at
+commit 6da734b, which differs from f21f505 in documents, run records and
+``signoff/pending`` only. It compares the figures with ``runs/signoff.csv`` as
+recorded above.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 6da734b is release 1.0 of the block. It is not signed off, because the
+three own checks above still fail.
+
 Not checked
 -----------
 

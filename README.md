@@ -4,6 +4,8 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 **The block is not yet signed off.** The sign-off command passes it, but three of the project's own checks still fail, and the design counts as signed off only when both hold on one run. Run r09 (`make signoff` on a clean clone of commit f21f505, 8 threads) takes the frozen RTL to GDS with no router violation, and `signoff run signoff/sce.toml --record` on that database gives SIGNOFF PASS at sce (28 checks passed, at commit 3c234b2, which changes only `signoff/pending`). The clock insertion after extraction lies below its derived range, M7 carries too little wire to measure the layer table, and the stage margins miss at placement and global route. Each stands in `signoff/pending` with its figure and cause, beside the row on the locked cell count.
 
+Release 1.0 is commit 6da734b: `signoff run signoff/sce.toml --release` on the r09 database gives SIGNOFF PASS (29 checks passed, with the recorded figures compared), and its flow inputs are those of f21f505, from which `make signoff` built that database on a clean checkout. The hand-off views are built by `make handoff` from the same database (variant `eco`) and are described in Sokolovite-SCE integration.
+
 ![Routed block (r09)](runs/img/r09_final_small.png)
 
 ## Targets and measured results
