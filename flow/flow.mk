@@ -37,7 +37,7 @@ ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 FINAL_INPUTS = $(FLOW_STAMPS)/route $(wildcard $(FLOW_DIR)/final/*.tcl)
 
 # The ORFS rules compare file dates, and build/ may come back from an earlier
-# run on another machine, so each stage is redone from the one before whenever the digest of
+# run, so each stage is redone from the one before whenever the digest of
 # its inputs differs from the stamp left by its last good run.
 # arguments: stage, inputs, result, ORFS targets, dont-use cells, threads, and
 # the ORFS command when it is not the one for the stages up to placement
