@@ -36,6 +36,21 @@ Electrical repair
   runs the ECO stage, which repairs what extraction still finds and passes a
   clean block on unchanged.
 
+Causes of r07's slew misses
+---------------------------
+
+The two r07 nets with 106 and 94 loads (``net16388`` and ``net16227``) were
+repair buffers (``BUFx10``) behind ``g_lane[5].u_lane.pick_position[0][0]``
+and ``g_lane[7].u_lane.pick_position[0][5]``, the registered pick positions
+that select a lane's gather multiplexers. Each fanned out over about 25 um,
+and the estimate before routing kept it just under the limit. The hold
+buffers ``hold18166`` and ``hold18161`` (``HB4xp67``) sat beside the driver
+of ``g_wgt_value[0]``'s write data, which also feeds the macros of weight
+values 3 and 4, and drove 36 um of wire to the pin of macro 4 alone, because
+hold repair places its buffers at the driver. The fanout bound of 32 splits
+the first kind, and the 20% slew and capacitance margins, with slew repaired
+again at global route after hold, cover the second. No RTL change was needed.
+
 Stages
 ------
 
