@@ -36,14 +36,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=back_to_back",
+      "+test=random +seed=2 +cfg_period_ns=10.37",
+      "+test=back_to_back +cfg_phase_ns=3.45",
       "+test=short_pass",
       "+test=backpressure",
       "+test=weight_overflow",
       "+test=saturation",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset +cfg_period_ns=4.002",
+      "+test=cfg_reset +cfg_phase_ns=3.55",
       "+test=registers"
     ]
   },

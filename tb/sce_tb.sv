@@ -125,9 +125,14 @@ module sce_tb;
     end
   end
 
-  // cfg_clk runs with its own phase so that its edges never line up with core_clk
+  // cfg_clk runs with its own phase so that its edges never line up with core_clk. Runs may give it another phase
+  // (the time of its first rising edge) and another period, which must stay above four core_clk periods
+  real cfg_phase = 3.3;
+
   initial begin : cfg_clock
-    #3.3;
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period));
+    void'($value$plusargs("cfg_phase_ns=%f", cfg_phase));
+    #(cfg_phase);
     forever begin
       cfg_clk = 1'b1;
       #(cfg_period / 2.0);
@@ -1331,9 +1336,10 @@ module sce_tb;
     load_case("small");
     write_layer_of("small");
     clear_status();
-    for (int step = 0; step < 40; step++) reset_around_start(7.0 + 0.35 * step, 0.6);
-    $display("0.6 ns core reset around a start: %0d refused, %0d run after the reset, %0d abandoned", starts_refused,
-             starts_run, starts_abandoned);
+    for (int step = 0; step < 40; step++)
+      reset_around_start(cfg_period + (0.35 * step - 3.0) * core_period, 0.6 * core_period);
+    $display("core reset of 0.6 core_clk periods around a start: %0d refused, %0d run after the reset, %0d abandoned",
+             starts_refused, starts_run, starts_abandoned);
   endtask
 
   task automatic test_core_reset();
@@ -1387,7 +1393,7 @@ module sce_tb;
     stream_hold[OUT] = 1'b0;
     core_reset_checks(1'b0, "small");
 
-    // a 5 ns pulse between cfg_clk edges
+    // a pulse of half a cfg_clk period between its edges
     write_layer_of("small");
     start_job(1'b0, 1'b0);
     bound = 0;
@@ -1396,7 +1402,8 @@ module sce_tb;
       bound++;
     end
     @(posedge cfg_clk);
-    #2.0;
+    @(posedge core_clk);
+    #(0.4 * core_period);
     core_rst_n = 1'b0;
     job_active = 1'b0;
     act_window = 1'b0;
@@ -1404,21 +1411,23 @@ module sce_tb;
     #(0.05 * core_period);
     if (s_act_tready || s_wgt_tready || m_out_tvalid) fail("stream handshake outputs did not fall at the short core reset");
     arm_out(0);
-    #(5.0 - 0.05 * core_period);
+    #(0.5 * cfg_period - 1.05 * core_period);
     core_rst_n = 1'b1;
     load_case("small");
     arm_act(act_total);
     arm_wgt(wgt_total);
     cfg_wait(2);
     read_status(status);
-    if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after a 5 ns core reset lacks CORE_RESET", status));
+    if ((status & CORE_RESET) == 0)
+      fail($sformatf("STATUS 0x%08h after a core reset between cfg_clk edges lacks CORE_RESET", status));
     wait_core_flag_clear();
     read_status(status);
     if ((status & BUSY) != 0) fail($sformatf("STATUS 0x%08h: BUSY set after the short core reset", status));
     clear_status();
 
     // a core reset at every point of a start's crossing
-    for (int step = 0; step < 24; step++) reset_around_start(8.0 + step, step % 2 == 0 ? 5.0 : 12.0);
+    for (int step = 0; step < 24; step++)
+      reset_around_start((0.8 + 0.1 * step) * cfg_period, (step % 2 == 0 ? 0.5 : 1.2) * cfg_period);
     $display("core reset around a start: %0d refused, %0d run after the reset, %0d abandoned", starts_refused,
              starts_run, starts_abandoned);
 
