@@ -59,7 +59,7 @@ Open items and known weaknesses:
 - The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification's unit cell counts are estimates made before synthesis. The measured block is 33% larger (r01).
 - The hand-off views are built from the r09 database (variant `eco`, which the ECO stage passed on unchanged). The models' arcs of the three reset-gated handshake outputs (`m_out_tvalid`, `s_act_tready`, `s_wgt_tready`) come from the reset release path, which sets them about 106 ps too slow at SS at r09 (integration notes, Clock to output of m_out_tvalid). The models' input checks carry none of the block's internal derate.
-- The bench drives `cfg_clk` at one fixed phase to `core_clk`, so the crossings are not tried at other phases. The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
+- The bench drives `cfg_clk` at 10 ns and at two other phases to `core_clk` (edges 50 ps before and after a `core_clk` edge), at a non-integer period (10.37 ns) and at 4.002 ns, just above the four `core_clk` periods that the block needs (`make function`: 12 runs pass). The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
 - The activation and weight inputs take one beat a cycle plus one idle cycle a chunk, because `tready` drops for a cycle after each chunk's first beat. The output streamer needs 10 to 15 cycles for a dense 32-value chunk, which is a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 - The four-state check reads the kit's fakeram models through a run-time copy without their `specify` blocks, which Icarus 13 cannot parse under `-g2012`.
 - In test mode the control logic reads the core-reset pin directly, so a core reset pulse that spans no `cfg_clk` edge there leaves the core refusing starts until its next reset. This is not stated in the specification. The stale-beat test leaves one beat on each input, and longer leftovers or beats offered just after FLUSH is cleared are not tested.
