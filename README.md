@@ -38,7 +38,7 @@ Release 1.0 is commit 6da734b: `signoff run signoff/sce.toml --release` on the r
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction at SS and FF as sign-off's stand-in.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit 5401c9f with an empty HOME: 11 passed, 0 failed, in 14.6 minutes on 8 threads (flow through global placement 528 s, the bench, coverage and mutants 206 s).
+CI (`.ci/run`) was rehearsed on a clean clone of commit 2eec052 with an empty HOME: 11 passed, 0 failed, in 14.9 minutes on 8 threads (flow through global placement 563 s, the bench, coverage and mutants 193 s).
 
 ## RTL freeze
 
