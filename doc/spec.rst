@@ -485,6 +485,17 @@ crossing until that done has been handed over. The running job's copied
 configuration is therefore never replaced under it, and the new layer
 registers are copied only when the waiting job starts.
 
+With ``test_mode`` at 1 the reset pins act on the flip-flops without the
+synchronizers, and the control logic reads ``core_rst_n`` at the pin rather
+than through the flag. The control side then sees a core reset only at a
+``cfg_clk`` edge inside it. A core reset pulse that spans no ``cfg_clk`` edge
+resets the core and abandons a running job, but CORE_RESET is not set, BUSY
+keeps its value and no DONE follows, also when the pulse covers the edge at
+which the job's done is raised. Because the core has not seen the flag set and
+released, it takes no start until a core reset that spans a ``cfg_clk`` edge.
+A start written in between is accepted (BUSY reads 1) and never runs. A core
+reset in test mode must therefore span a ``cfg_clk`` edge.
+
 The outcome at each port, and in the first cycle after each reset, is given in
 Sokolovite-SCE interface, Resets.
 

@@ -435,6 +435,7 @@ module sce_tb;
   // output sink
   bit core_reset_seen = 1'b0;
   bit out_stalled = 1'b0;
+  bit out_hold_last = 1'b0;
   logic [128:0] out_held = '0;
 
   always @(negedge core_rst_n) core_reset_seen = 1'b1;
@@ -463,7 +464,7 @@ module sce_tb;
         if (out_index == out_count) out_done_cycle = core_cycle;
       end
       #(core_drive);
-      m_out_tready = stream_go(OUT);
+      m_out_tready = stream_go(OUT) && !(out_hold_last && out_index == out_count - 1);
     end
   end
 
@@ -1215,8 +1216,107 @@ module sce_tb;
     read_status(status);
     expect_equal("STATUS after a cfg_rst_n pulse between edges in test mode", status, 0);
     cfg_wait(2);
+    core_reset_between_cfg_edges_in_test_mode();
+    core_reset_at_done_in_test_mode();
     test_mode = 1'b0;
     cfg_wait(2);
+  endtask
+
+  // a core_rst_n pulse over exactly one core_clk edge, started from the first core_clk edge after a cfg_clk edge, so
+  // that it spans no cfg_clk edge
+  task automatic core_reset_pulse_in_test_mode();
+    @(posedge cfg_clk);
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  // a core reset over one cfg_clk edge, which the control side sees, aborts the waiting start or the job and lets the
+  // core take starts again
+  task automatic test_mode_recovery();
+    logic [31:0] status;
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    core_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    core_rst_n = 1'b1;
+    read_status(status);
+    expect_equal("STATUS after a core reset over one cfg_clk edge in test mode", status, CORE_RESET);
+    arm_act(0);
+    arm_wgt(0);
+    arm_out(0);
+    clear_status();
+  endtask
+
+  // The control side misses the pulse, so STATUS stays clear and a start is accepted. The core waits for a release of
+  // the flag that never comes, and takes no start until a core reset that spans a cfg_clk edge.
+  task automatic core_reset_between_cfg_edges_in_test_mode();
+    logic [31:0] status;
+    no_stalls();
+    load_case("short_m5");
+    write_layer_of("short_m5");
+    clear_status();
+    core_reset_pulse_in_test_mode();
+    read_status(status);
+    expect_equal("STATUS after a core reset between cfg_clk edges in test mode", status, 0);
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    cfg_write(ADDR_CONTROL, START);
+    core_wait(300);
+    read_status(status);
+    expect_equal("STATUS after a start behind a core reset between cfg_clk edges in test mode", status, BUSY);
+    if (act_index != 0 || wgt_index != 0)
+      fail($sformatf("core reset between cfg_clk edges in test mode: %0d activation and %0d weight beats taken",
+                     act_index, wgt_index));
+    test_mode_recovery();
+    $display("core reset between cfg_clk edges in test mode: start accepted and not taken until the next reset");
+  endtask
+
+  // The reset spans the core_clk edge that follows the acceptance of the job's last output beat, at which the
+  // sequencer would raise its job done, so no DONE may reach the control side.
+  task automatic core_reset_at_done_in_test_mode();
+    logic [31:0] status;
+    int bound;
+    no_stalls();
+    load_case("short_m5");
+    write_layer_of("short_m5");
+    clear_status();
+    out_hold_last = 1'b1;
+    start_job(1'b1, 1'b1);
+    bound = 0;
+    while (!(out_index == out_count - 1 && m_out_tvalid) && bound < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      #(0.5 * core_period);
+      bound++;
+    end
+    if (out_index != out_count - 1 || !m_out_tvalid) fatal("core reset at done: last output beat not offered");
+    core_wait(20);
+
+    // last beat accepted at the second core_clk edge after the cfg_clk edge, reset over the third
+    @(posedge cfg_clk);
+    @(posedge core_clk);
+    #(0.5 * core_period);
+    out_hold_last = 1'b0;
+    m_out_tready = 1'b1;
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    if (out_index != out_count) fail("core reset at done: last output beat not accepted");
+    core_rst_n = 1'b0;
+    job_active = 1'b0;
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1'b1;
+
+    for (int poll = 0; poll < 8; poll++) begin
+      read_status(status);
+      expect_equal("STATUS after a core reset in test mode at the job's done", status, BUSY);
+    end
+    test_mode_recovery();
+    $display("core reset in test mode at the done of %s: %s", case_name, errors == job_errors ? "pass" : "fail");
   endtask
 
   // a producer cannot take back a beat once tvalid is high, so a core reset in mid-chunk leaves the second beat of an
@@ -1434,6 +1534,7 @@ module sce_tb;
     resets_in_test_mode();
 
     // a full job afterwards
+    load_case("small");
     arm_act(act_total);
     arm_wgt(wgt_total);
     write_layer_of("small");
