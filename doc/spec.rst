@@ -477,6 +477,14 @@ both inputs accept and drop every beat while no job is active, lets the
 producers finish the beats they hold, and clears FLUSH before the next start.
 The rules are given in Sokolovite-SCE interface, Flush.
 
+A beat offered before the clearing of FLUSH has reached the stream ports, for
+example in the cycle in which the write that clears it is taken, is still
+dropped like the beats of the abandoned job, because the core cannot tell it
+from them. The change reaches the ports within four ``core_clk`` cycles of
+that write's ``cfg_clk`` edge, so the producers of the next job offer no beat
+before ``cfg_ack`` of the write has been seen, and every beat offered after it
+waits for the next job.
+
 A cfg reset alone returns the control registers to their reset values and holds
 ``cfg_ack`` and ``cfg_irq`` low. A running job finishes with its copied
 configuration, and its done reaches the control side after the reset ends. A

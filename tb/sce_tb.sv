@@ -1319,9 +1319,13 @@ module sce_tb;
     $display("core reset in test mode at the done of %s: %s", case_name, errors == job_errors ? "pass" : "fail");
   endtask
 
-  // a producer cannot take back a beat once tvalid is high, so a core reset in mid-chunk leaves the second beat of an
-  // activation chunk and a weight beat waiting. Software drops them with FLUSH, and a producer that still holds a beat
-  // when the next job opens offers it first instead of withdrawing it
+  // A producer cannot take back a beat once tvalid is high, so a core reset in mid-chunk leaves the second beat of an
+  // activation chunk waiting, with more beats of the abandoned job behind it on both inputs. Software drops them with
+  // FLUSH. A beat offered in the first core_clk cycle after the write that clears FLUSH is still dropped, and beats
+  // offered once cfg_ack of that write has been seen wait for the next job. A producer that still holds a beat when
+  // the next job's stream is armed offers it first instead of withdrawing it.
+  localparam int STALE_BEATS = 5;
+
   task automatic stale_beats_after_reset();
     logic [31:0] status;
     logic [131:0] act_left;
@@ -1343,27 +1347,29 @@ module sce_tb;
       #(0.05 * core_period);
       bound++;
     end
-    if (act_index != second || !s_act_tvalid || !s_wgt_tvalid || wgt_index >= wgt_total)
+    if (act_index != second || !s_act_tvalid || !s_wgt_tvalid || wgt_index + STALE_BEATS + 1 > wgt_total ||
+        act_index + STALE_BEATS + 1 > act_total)
       fatal($sformatf("stale beats: no reset point after activation beat %0d (at %0d, weight beat %0d of %0d)", second - 1,
                       act_index, wgt_index, wgt_total));
 
-    // reset while the second beat of the chunk waits
+    // reset while the second beat of the chunk waits, with more beats queued behind it
     #(0.3 * core_period);
     core_rst_n = 1'b0;
     job_active = 1'b0;
     act_window = 1'b0;
     wgt_window = 1'b0;
     arm_out(0);
-    act_count = act_index + 1;
-    wgt_count = wgt_index + 1;
-    act_left = act_beats[act_index];
-    wgt_left = wgt_beats[wgt_index];
-    $display("stale beats: core reset with activation beat %0d and weight beat %0d waiting", act_index, wgt_index);
+    act_count = act_index + STALE_BEATS;
+    wgt_count = wgt_index + STALE_BEATS;
+    $display("stale beats: core reset with activation beats %0d to %0d and weight beats %0d to %0d left", act_index,
+             act_count - 1, wgt_index, wgt_count - 1);
     core_wait(20);
     core_reset_release();
     wait_core_flag_clear();
     clear_status();
     core_wait(50);
+    if (act_count - act_index != STALE_BEATS || wgt_count - wgt_index != STALE_BEATS)
+      fail("stale beats: beats accepted after the core reset with no job started and FLUSH clear");
 
     // flush
     act_window = 1'b1;
@@ -1392,11 +1398,34 @@ module sce_tb;
     read_status(status);
     expect_equal("STATUS after a start that sets FLUSH", status, START_REFUSED);
     cfg_check(ADDR_CONTROL, FLUSH);
-    cfg_write(ADDR_CONTROL, 0);
-    cfg_check(ADDR_CONTROL, 0);
     clear_status();
 
-    // next job, on a 1x1 layer
+    // one more beat on each input, first offered in the core_clk cycle after the cfg_clk edge that takes the write
+    // clearing FLUSH, before the change has reached the ports
+    stream_hold[ACT] = 1'b1;
+    stream_hold[WGT] = 1'b1;
+    act_count = act_index + 1;
+    wgt_count = wgt_index + 1;
+    act_window = 1'b1;
+    wgt_window = 1'b1;
+    fork
+      cfg_write(ADDR_CONTROL, 0);
+      begin
+        @(posedge cfg_req);
+        @(posedge cfg_clk);
+        stream_hold[ACT] = 1'b0;
+        stream_hold[WGT] = 1'b0;
+      end
+    join
+    if (act_index < act_count || wgt_index < wgt_count)
+      fail($sformatf("stale beats: beats offered as FLUSH was cleared were kept (activation %0d, weight %0d)",
+                     act_count - act_index, wgt_count - wgt_index));
+    act_window = 1'b0;
+    wgt_window = 1'b0;
+    act_left = act_beats[act_index];
+    wgt_left = wgt_beats[wgt_index];
+
+    // next job, on a 1x1 layer, with its beats offered as soon as the clearing write has been acknowledged
     load_case("short_m5");
     if (act_index < act_count) begin
       for (int i = act_total; i > 0; i--) act_beats[i] = act_beats[i - 1];
@@ -1410,8 +1439,14 @@ module sce_tb;
       wgt_total++;
       wgt_keep = 1'b1;
     end
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    cfg_check(ADDR_CONTROL, 0);
+    read_status(status);
+    expect_equal("STATUS after clearing FLUSH", status, 0);
     write_layer_of("short_m5");
-    start_job(1'b1, 1'b1);
+    if (act_index != 0 || wgt_index != 0) fail("stale beats: beats of the next job taken before its start");
+    start_job(1'b0, 1'b0);
 
     // FLUSH set during a job leaves the job alone
     bound = 0;
