@@ -94,7 +94,8 @@ check-floorplan-ci:
 	grep -q '^LEGALIZED' $(BUILD)/ci_legalize.log
 	bash scripts/check_floorplan.sh $(CI_LEGAL_ODB) flow/config.mk
 
-# scan shift through every chain of a netlist, and its rejection of broken chains
+# scan shift through every chain of a netlist with scan_en switched by the
+# tester's rule, and its rejection of broken chains and of a late scan_en
 SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/sce/base/6_final.v
 SCAN_REPORT ?= $(BUILD)/flow/reports/asap7/sce/base/scan_chains.rpt
 

@@ -83,12 +83,13 @@ fi
 
 simulate() {
   local netlist=$1 report=$2 run=$3
+  shift 3
   rm -rf "$run"
   mkdir -p "$run"
   echo "netlist $netlist"
   echo "report  $report"
 
-  python3 "$bench_tool" prepare "$netlist" "$report" "$liberty" TT "$run" || fail "cannot prepare the simulation"
+  python3 "$bench_tool" prepare "$netlist" "$report" "$liberty" TT "$run" "$@" || fail "cannot prepare the simulation"
 
   local start=$SECONDS
   iverilog -g2012 -o "$run/scan_shift.vvp" -s scan_shift_tb "$run/scan_shift_tb.sv" "$netlist" "$run/cells.v" \
@@ -115,6 +116,8 @@ fi
 # bad inputs
 # Each copy must be rejected by the chain it was made on, with every other
 # chain still passing, so a crash or a check that fails everything does not count.
+# The late stimulus changes scan_en 8 ns after a core_clk edge, 2 ns before the
+# next one, and must fail the scan_en rule alone.
 middle=$(awk '$1 == "chain" && $2 == 7 { print int($6 / 2) }' "$report")
 [ -n "$middle" ] || fail "chain 7 not in $report"
 python3 "$bench_tool" cut "$netlist" "$report" 7 "$middle" "$out/cut.v" || fail "cannot cut chain 7"
@@ -125,9 +128,19 @@ declare -A expect=([cut]=7 [crossed]=3 [longer]=15)
 ( simulate "$out/cut.v" "$report" "$out/cut" > "$out/cut.log" 2>&1 ) &
 ( simulate "$out/crossed.v" "$report" "$out/crossed" > "$out/crossed.log" 2>&1 ) &
 ( simulate "$netlist" "$out/longer.rpt" "$out/longer" > "$out/longer.log" 2>&1 ) &
+( simulate "$netlist" "$report" "$out/late" --scan-en-at 8000 > "$out/late.log" 2>&1 ) &
 wait
 
 rejected=0
+log="$out/late.log"
+grep -E '^(scan_en|FAIL|SCAN SHIFT)' "$log" | sed "s/^/late: /"
+if tail -1 "$log" | grep -qx "SCAN SHIFT FAIL" && [ "$(grep -cE '^chain +[0-9]+ +[a-z_]+ +PASS' "$log")" -eq "$(grep -c '^chain ' "$report")" ] \
+    && [ "$(grep -c '^FAIL scan_en to' "$log")" -eq 2 ] && [ "$(grep -c '^FAIL' "$log")" -eq 2 ]; then
+  echo "late: rejected by the scan_en rule as expected"
+  rejected=$((rejected + 1))
+else
+  echo "late: NOT rejected as expected, see $log"
+fi
 for case in cut crossed longer; do
   log="$out/$case.log"
   grep -E '^(chain|scan flip-flops|FAIL|SCAN SHIFT)' "$log" | sed "s/^/$case: /"
@@ -142,7 +155,7 @@ for case in cut crossed longer; do
     echo "$case: NOT rejected as expected, see $log"
   fi
 done
-if [ "$rejected" -eq 3 ]; then
+if [ "$rejected" -eq 4 ]; then
   echo "SCAN SHIFT BAD INPUTS REJECTED"
   exit 0
 fi
