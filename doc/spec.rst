@@ -8,7 +8,7 @@ pairs whose mask bits are both set are multiplied. ``LANES`` lanes (8 in the
 implemented configuration) each compute one output channel and retire two
 matched pairs a cycle, so the engine peaks at 16 matched multiply-accumulates
 (MACs) a cycle at 1.0 GHz. The block is implemented flat on ASAP7 with 17
-fakeram macros and about 48,000 standard cells.
+fakeram macros and 65,077 standard cells at synthesis.
 
 Ports, registers, stream beats and the outcome of each conflict seen at the
 ports are given in Sokolovite-SCE interface. Port budgets, pins and hand-off
@@ -388,34 +388,65 @@ lane inner.
 Units
 ~~~~~
 
-=====================  ==========================================================  ==============
-Unit                   Function                                                    Cells
-=====================  ==========================================================  ==============
-``sce_lane`` x LANES   next and current registers, pick-and-clear, gathers, two    3,600 each,
-                       8x8 multipliers, saturating 24-bit accumulator, holding     28,800 for 8
+=====================  ==========================================================
+Unit                   Function
+=====================  ==========================================================
+``sce_lane`` x LANES   next and current registers, pick-and-clear, gathers, two
+                       8x8 multipliers, saturating 24-bit accumulator, holding
                        register
-``sce_fetch``          memory reads and writes, match counts, step interval,       5,000
+``sce_fetch``          memory reads and writes, match counts, step interval,
                        broadcast registers, common activation registers
-``sce_sequencer``      job loops, row scoreboard, addresses, pass and pixel        2,000
+``sce_sequencer``      job loops, row scoreboard, addresses, pass and pixel
                        boundaries, counters
-``sce_act_unpack``     activation beats to chunks, row slot writes                 1,800
-``sce_wgt_unpack``     weight beats to lane words and mask words                   1,000
-``sce_requant`` x 2    scale, round, shift, clamp, ReLU, threshold                 1,600 each
-``sce_out_pack``       output masks, byte packing, output FIFO, output beats       3,000
-``sce_cfg``            control port, registers, interrupt, crossings               2,000
-wrappers               ``sce_sram_*``, ``sce_clock_gate``, ``sce_sync``,           400
+``sce_act_unpack``     activation beats to chunks, row slot writes
+``sce_wgt_unpack``     weight beats to lane words and mask words
+``sce_requant`` x 2    scale, round, shift, clamp, ReLU, threshold
+``sce_out_pack``       output masks, byte packing, output FIFO, output beats
+``sce_cfg``            control port, registers, interrupt, crossings
+wrappers               ``sce_sram_*``, ``sce_clock_gate``, ``sce_sync``,
                        ``sce_reset_sync``
-total                                                                              47,200
-=====================  ==========================================================  ==============
+=====================  ==========================================================
 
-The counts are estimates. ``LANES`` is set at the first synthesis to the value
-among 8, 9 and 10 that brings the synthesized count nearest to 48,000. With the
-counts above, 8 lanes give 47,200. Each further lane adds its cells and its
-weight value macro, and the ninth lane also adds a third weight mask macro. If
-the count is still off, the estimate is corrected, not the function. Fewer than
-8 lanes are not legal, because 6 and 7 lanes need 6 and 5 passes and cannot
-reach 16 matched MACs a cycle. ``LANES`` can be read in the
-ID register because the weight stream order depends on it.
+The block is planned at 65,077 standard cells, the count of its flat synthesis
+at ``LANES = 8`` (``make flow-yosys``, 65,094 cells with the 17 macros in
+``synth_stat.txt`` of the flow's reports). The first plan estimated the units
+at 47,200 cells and the block at about 48,000, the requirement's figure. Those
+estimates were low, and the function was neither padded nor cut to meet them.
+
+The split by unit comes from a hierarchical synthesis that keeps every module
+(``make flow-cells NUM_CORES=4``, which writes ``cells_by_unit.rpt`` to the
+flow's reports). It optimizes less across module boundaries, so its total is
+8% above the flat count. Both runs were made on the RTL and synthesis settings
+of commit cbf053b, which run r07 implements:
+
+.. code-block:: text
+
+   unit                   instances  estimate  measured   ratio
+   lanes                          8     28800     40211    1.40
+   fetch                          1      5000      7515    1.50
+   sequencer                      1      2000      3231    1.62
+   activation unpacker            1      1800      3269    1.82
+   weight unpacker                1      1000      2884    2.88
+   requantizers                   2      3200      7563    2.36
+   output packer                  1      3000      3039    1.01
+   control                        1      2000      2175    1.09
+   wrappers                     141       400       204    0.51
+   top level                      1         0        24       -
+   total                                47200     70115    1.49
+   flat synthesis, standard cells: 65077
+
+A lane holds about 5,030 cells against the 3,600 estimated, for its two 32:1
+byte gathers, two 32:1 index selects and two multipliers. The requantizer's
+24 x 16 product is exact, and the unpackers keep a hold multiplexer on each
+enabled register bit that no clock gate covers.
+
+``LANES`` was set at the first synthesis (run r01) to the value among 8, 9 and
+10 that brings the synthesized count nearest to 48,000. Each further lane adds
+its cells and its weight value macro, and the ninth lane also adds a third
+weight mask macro, so 8 lanes are nearest. Fewer than 8 lanes are not legal,
+because 6 and 7 lanes need 6 and 5 passes and cannot reach 16 matched MACs a
+cycle. ``LANES`` can be read in the ID register because the weight stream
+order depends on it.
 
 The floorplan below is for 8 lanes. A change to 9 or 10 lanes adds macros to
 the north row, which then no longer fits the outline, so the floorplan is
@@ -580,7 +611,7 @@ The outline is sized for 54% starting utilization, 1.5:1 wider than tall.
 =========================  =============  ==============================================
 Item                       Figure         Derivation
 =========================  =============  ==============================================
-Standard cells             6,480 um2      48,000 cells at about 0.135 um2 (estimate)
+Standard cells             6,480 um2      48,000 cells at about 0.135 um2, first plan
 ``fakeram_256x64``         702.2 um2      16.72 x 42.0 um, 13 of them
 ``fakeram7_256x32``        351.1 um2      8.36 x 42.0 um, 2 of them
 ``fakeram_256x128``        1,404.5 um2    16.72 x 84.0 um, 2 of them
@@ -759,7 +790,7 @@ The 17 macros have 1,322 input pins besides their clocks. At FF a scan
 flip-flop launches in about 35 ps, against 58 ps of macro hold and hold
 uncertainty, so each pin needs 2 to 5 buffers (2,600 to 6,600 cells). About
 3 a pin are budgeted: 4,000 cells and 300 um2 after placement, on top of the
-48,000 at synthesis.
+cells at synthesis.
 
 IR drop
 ~~~~~~~

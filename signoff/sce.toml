@@ -5,7 +5,8 @@ design = "design.json"
 # time-outs on a flat block of 70,000 cells
 patience = 3
 
-# the specification plans 48,000 cells, so the synthesized netlist may hold 72,000 at most
+# the requirement estimates 48,000 cells, and the synthesized netlist may hold
+# 1.5 times that, 72,000 (the specification plans the 65,077 of synthesis)
 [limits]
 size_ratio = 0.75
 
