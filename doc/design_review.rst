@@ -14,6 +14,10 @@ A second reading of the architecture raised four control and reset cases
 on the RTL as built. Two needed an RTL change, and the other two were already
 handled by the RTL and are now stated in the specification.
 
+Verification of the RTL as frozen raised rows 18 to 24: cases that the
+testbench, the mutant draw or the scan shift simulation did not try. None
+needed an RTL change.
+
 Testbench runs are named by their plusargs (``tb/sce_tb.sv``). Results of the
 first full pass are those of run r05 in ``runs/``.
 
@@ -197,6 +201,86 @@ first full pass are those of run r05 in ``runs/``.
        to fall.
      - ``test=core_reset`` (``test=short_core_reset`` alone: 40 offsets
        around the request's arrival), which passed before and after
+   * - 18
+     - In test mode a core reset pulse covers the ``core_clk`` edge at which
+       the sequencer raises the job's done, after the last output beat has
+       been accepted, and spans no ``cfg_clk`` edge. A done flag that kept
+       its value through the reset would raise DONE for the abandoned job.
+     - Wrong status
+     - No RTL change. The specification states the outcome of a test-mode
+       core reset that spans no ``cfg_clk`` edge: no DONE, BUSY kept.
+     - ``test=core_reset``, which fails on mutant 28 of the draw (the
+       sequencer's done without its reset) with DONE set
+   * - 19
+     - In test mode a core reset pulse spans no ``cfg_clk`` edge. The control
+       side reads the pin only at its edges and misses it, while the core
+       waits for a release of the flag that never comes. A start written
+       afterwards is accepted and never runs.
+     - Hang, test mode only
+     - No RTL change, because test mode gives the tester the reset pins
+       without the synchronizers. The specification states that a core
+       reset in test mode must span a ``cfg_clk`` edge.
+     - ``test=core_reset``, which fails on a copy of the RTL whose core takes
+       a start without waiting for the flag's release
+   * - 20
+     - A core reset leaves five beats on each input, and a producer offers
+       one more on each in the cycle in which the write that clears FLUSH
+       is taken. Kept, that beat would be read as the first beat of the next
+       job's first chunk.
+     - Wrong results
+     - No RTL change. Beats offered before the clearing has reached the
+       ports are dropped, as the specification now states, and the next
+       job's beats are offered once ``cfg_ack`` of the clearing write has
+       been seen.
+     - ``test=core_reset`` (``test=stale_beats_after_reset`` alone), which
+       fails on the RTL before FLUSH (beats not taken), on a copy that
+       clears FLUSH in the core without its synchronizer (beat kept, next
+       job misframed) and on a copy that flushes until the next start
+       (next job's beats dropped)
+   * - 21
+     - The testbench drove ``cfg_clk`` at 10 ns with its edges 0.8 ns after
+       a ``core_clk`` edge, so no crossing was tried with the edges close
+       together, at a non-integer ratio, or at the shortest legal period.
+     - Test gap
+     - Runs with the ``cfg_clk`` edges 50 ps before and after a ``core_clk``
+       edge, at 10.37 ns, and at 4.002 ns, the shortest period above four
+       ``core_clk`` periods with equal halves at 1 ps. The zero-delay
+       simulation still passes at 3 ns, so it does not show the four-period
+       limit itself, which rests on the synchronizers' uncertainty.
+     - ``test=back_to_back,cfg_phase_ns=3.45``,
+       ``test=cfg_reset,cfg_phase_ns=3.55``,
+       ``test=random,seed=2,cfg_period_ns=10.37``,
+       ``test=core_reset,cfg_period_ns=4.002``
+   * - 22
+     - The flow times ``scan_en`` with a multicycle of ten ``core_clk``
+       cycles, which holds only if the tester changes it at least 9.6 ns
+       before the next clock edge. The scan shift simulation held it high,
+       so no test sequence was held to that rule.
+     - Test gap
+     - The rule is given to the tester in Sokolovite-SCE integration. The
+       simulation switches ``scan_en`` around a capture edge and checks
+       every change against the next edge of either clock.
+     - ``make scan-shift``. ``make scan-shift-bad``, whose stimulus changes
+       ``scan_en`` 2 ns before the next edge
+   * - 23
+     - The mutant draw keeps a survivor: the test enable of requantizer 0's
+       partial-product clock gate inverted, so that the gate passes every
+       clock in functional mode.
+     - None
+     - No change. The registers behind the gate only reload the values that
+       they hold, so no port shows the mutant, and the sign-off bench may
+       not reach inside the design. It costs power alone.
+     - ``make mutants`` (29 of 30 caught)
+   * - 24
+     - The specification planned 48,000 cells from unit estimates. The
+       synthesized block at ``LANES = 8`` holds 65,077, and every unit but
+       the packer, the control and the wrappers is above its estimate.
+     - Local
+     - The plan now gives the measured count and the units of the
+       hierarchical synthesis. The function is neither padded nor cut, and
+       the sign-off size bar stays at 72,000 cells.
+     - ``make flow-yosys`` and ``make flow-cells``, recorded in the
+       specification, Units
 
 The runs ``test=backpressure`` and ``test=saturation`` cover rules of the
 specification (output backpressure, accumulator saturation) that no finding
