@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -119,6 +119,11 @@ own-checks:
 
 own-checks-bad:
 	SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) bash scripts/own_checks.sh bad $(OWN_RESULTS)
+
+# stage delays of both clock trees after extraction, the basis of the
+# specification's insertion targets (a report, not a check)
+clock-stages:
+	bash scripts/own_checks.sh clock_stages $(OWN_RESULTS)
 
 # the floorplan and scan rules on the routed block
 check-floorplan-final:

@@ -774,45 +774,68 @@ constraints are read again with the tree built, so that the port budgets
 count from the tree's mean arrival, and slew, setup and hold are repaired at
 SS and FF.
 
-Clock wires are estimated at the mean OpenRCX figure of the clock nets of run
-r07 (51.2 ohm/um and 0.148 fF/um, vias included), which the builder also uses
-to size its levels.
+Clock wires are estimated with the mean OpenRCX capacitance of the clock nets
+of run r09 (0.152 fF/um) and the OpenRCX resistance of its clock nets of at
+least 40 um (28.4 ohm/um), which carry the wire delay of the insertion. The
+builder also uses these figures to size its levels. The mean resistance of all
+clock nets (56.6 ohm/um, vias included), which r09 used, is that of the short
+leaf nets, and put the tree stage's insertion 59 ps above extraction.
 
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The targets follow from the stage count and the stage delays of the trial
-trees on the r09 placement (run r08 in ``runs/``, placement estimate).
+The targets follow from the stage count and the stage delays of the tree as
+built, measured after extraction on the closing run r09 by ``make
+clock-stages`` (OpenRCX, SS and FF, every seventh ``core_clk`` sink and every
+``cfg_clk`` sink traced back to its pin). The first derivation took its stage delays from the placement estimate,
+whose clock wires ran 30 to 50 ps slow, and r09's extracted insertion fell
+below it (run r09 in ``runs/``). Any level may take any delay of its cell's
+range, so the sums bound every path of the same shape.
 
 ==============================  ==============  ==============  ==================================
 Stage of a ``core_clk`` path    SS              FF              Basis
 ==============================  ==============  ==============  ==================================
-pin transition                  29 to 34 ps     19 to 23 ps     port driving cell
-trunk, two ``BUFx16f``          79 to 91 ps     54 to 63 ps     52 um each, 16 ps of wire that
-                                                                does not scale with the corner
-builder's root and levels       150 to 230 ps   95 to 140 ps    root and four to six levels,
-                                                                26 to 53 ps each at SS
-leaf ``BUFx8`` or gate copy     20 to 66 ps     11 to 30 ps     1 to 16 loads
-macro ``BUFx12``                30 to 50 ps     18 to 30 ps     25 fF, in place of a leaf
-insertion                       300 to 420 ps   190 to 270 ps   sum
+pin and trunk, two ``BUFx16f``  92.6 ps         57.1 ps         pin net 57 um, trunk net 71 um
+builder's ``BUFx16f`` level     22 to 27 ps     13 to 17 ps     two: the group's root and the
+                                                                builder's root
+builder's ``BUFx12`` level      30 to 48 ps     18 to 30 ps     four above an ungated leaf, two
+                                                                above a gate copy
+builder's ``BUFx8`` level       38 to 70 ps     22 to 49 ps     one, above a gate copy
+leaf ``BUFx8``                  32 to 54 ps     19 to 39 ps     1 to 16 loads
+gate copy (``ICGx2`` to x4)     20 to 45 ps     11 to 26 ps     1 to 16 loads
+macro ``BUFx12``                40 to 60 ps     22 to 40 ps     in place of a leaf
+sink wire                       0 to 7 ps       0 to 7 ps
+insertion, gated register       255 to 365 ps   152 to 233 ps   sum of five levels and the copy
+insertion, ungated register     289 to 406 ps   174 to 258 ps   sum of six levels and the leaf
 ==============================  ==============  ==============  ==================================
 
 A gated register sits below five builder stages and its gate copy, an
-ungated one below seven builder stages, the builder's balance between the two
-groups. The skew is about two level delays, one for the spread of a level's
-load and one for the macro buffers' heavier load, plus the wire differences
-within a level. The ``cfg_clk`` tree has four levels below its pin, 40 to
-55 ps each at SS with up to 60 um of wire, so its insertion is 190 to 260 ps
-at SS and its skew comes from the leaf loads and wire lengths.
+ungated one below six builder stages and a leaf, the builder's balance
+between the two groups. The skew is about two level delays, one for the
+spread of a level's load and one for the macro buffers' heavier load, plus
+the wire differences within a level.
+
+The ``cfg_clk`` tree has four levels below its pin. The first ``BUFx12`` sits
+at the end of the pin's 88 um net and its own leg, and takes 78.2 ps at SS
+and 41.7 ps at FF. The two ``BUFx12`` levels below it take 25 to 58 ps each
+at SS (15 to 41 ps at FF), the ``BUFx8`` leaves 26 to 32 ps (15 to 20 ps) and
+the sink wires up to 2 ps, so its insertion lies between 155 and 228 ps at SS
+and between 87 and 146 ps at FF.
 
 ==========  ======  ===================  ==============
 Clock       Corner  Insertion            Skew
 ==========  ======  ===================  ==============
-core_clk    SS      300 to 450 ps        at most 100 ps
-core_clk    FF      190 to 300 ps        at most 75 ps
-cfg_clk     SS      170 to 280 ps        at most 60 ps
-cfg_clk     FF      100 to 190 ps        at most 45 ps
+core_clk    SS      250 to 410 ps        at most 100 ps
+core_clk    FF      150 to 260 ps        at most 75 ps
+cfg_clk     SS      150 to 230 ps        at most 60 ps
+cfg_clk     FF      85 to 150 ps         at most 45 ps
 ==========  ======  ===================  ==============
+
+The insertion limits are the sums above, widened outward to a multiple of
+5 ps. The skew limits are those of the first derivation, which
+r09 met at both views. The tree stage's estimate still lies above extraction,
+by 22 ps at SS and 16 ps at FF on the mean ``core_clk`` insertion of r09's tree
+with the figures above, most of it in the first trunk stage (10 ps).
 
 Insertion is the clock arrival at the clock pins of the flip-flops and macros,
 and skew is the latest less the earliest of them in one clock. ``make

@@ -2,7 +2,7 @@
 # usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
 # commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
 # correlation ODB, stage_margins RESULTS, clock_tree RESULTS, all RESULTS,
-# bad RESULTS
+# bad RESULTS, and the report clock_stages RESULTS
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,7 +29,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree|clock_stages): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -162,6 +162,33 @@ clock_tree() {
     flow_settings=()
 }
 
+# stage delays of both trees at SS and FF on the extracted final block, from
+# which the specification derives the insertion targets: every seventh
+# core_clk pin and every cfg_clk pin traced back to the clock's input
+clock_stages() {
+    local results=$1
+    local final=$results/6_final.odb stem=$extracted/6_final
+    local corner item name table
+    need "$final" || return 1
+    extract "$final" || return 1
+    mkdir -p "$out/clock_stages"
+    for corner in WC BC; do
+        flow_settings=(CORNER=$corner)
+        for item in core_clk:7 cfg_clk:1; do
+            name=${item%:*}
+            table=$out/clock_stages/${name}_$corner
+            run_flow "clock_stages_${name}_$corner" own_clock_stages.tcl SCE_OWN_DB="$final" SCE_OWN_SPEF="$stem.spef" \
+                SCE_OWN_CLOCK="$name" SCE_OWN_EVERY="${item#*:}" SCE_OWN_STAGES="$table.paths" || continue
+            if python3 "$scripts/own_clock_stages.py" "$table.paths" > "$table.txt"; then
+                echo "clock_stages: $name at $corner in $table.txt"
+            else
+                fail "clock_stages could not sum $table.paths"
+            fi
+        done
+    done
+    flow_settings=()
+}
+
 # Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
 # SCE_OWN_GRT_DB.
 stage_margins() {
@@ -267,6 +294,7 @@ case $command in
     correlation) correlation "$argument" ;;
     stage_margins) stage_margins "$argument" ;;
     clock_tree) clock_tree "$argument" ;;
+    clock_stages) clock_stages "$argument" ;;
     all)
         slvt_share "$argument/6_final.odb"
         utilization "$argument/6_final.odb"
