@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -124,6 +124,11 @@ own-checks-bad:
 # specification's insertion targets (a report, not a check)
 clock-stages:
 	bash scripts/own_checks.sh clock_stages $(OWN_RESULTS)
+
+# the bias of the tree-stage and global-route estimates against extraction,
+# by net length and along the 200 worst paths (a report, not a check)
+estimate-bias:
+	bash scripts/own_checks.sh estimate_bias $(OWN_RESULTS)
 
 # the floorplan and scan rules on the routed block
 check-floorplan-final:

@@ -151,53 +151,78 @@ Wire RC table
 -------------
 
 Before routing the flow estimates wires from a table of resistance and
-capacitance a micron for each layer. ``flow/tech/layer_rc.tcl`` is that table.
-It loads the platform's ``setRC.tcl`` and scales the capacitance of M2 to M6
-by the factors below. The resistance of every layer, the vias and the values
-for unassigned wire are the platform's. The flow loads the table from the
+capacitance a micron. ``flow/tech/layer_rc.tcl`` is that table, loaded from the
 floorplan on through ``LAYER_PARASITICS_FILE``. Detailed placement loads the
 platform's table after its first hook, so ``flow/place/connect.tcl`` loads the
-project's table again. The clock tree is estimated with the M5 values
-(``set_wire_rc -clock -layer M5`` in ``flow/cts/pre_cts.tcl``), because it is
-routed on M4 and above.
+project's table again. The table has three parts, each used by one estimate:
 
-=============  ==========  ==============  ======  ==============  ============  ==========  ======
-Wire           Resistance  Capacitance,    Factor  Capacitance in  Extracted,    Error, r07  Nets,
-               (ohm/um)    platform        (r05)   the flow        r07 (fF/um)               r07
+* The routing layers M2 to M7, used by the global route's estimate. The
+  platform's ``setRC.tcl`` is loaded and the capacitance of M2 to M6 scaled by
+  the factors below, fitted on the routed block of r05. Resistance and the vias
+  stay as the platform gives them (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6
+  and V7 8.2 ohm, V8 6.3 ohm), which the sign-off extraction sets too.
+* Unassigned signal wire (``set_wire_rc -signal``), used by placement and the
+  tree stage for nets that have no layer yet: the mean OpenRCX figures of every
+  signal net of r07, vias included (55.7 ohm/um, 0.1634 fF/um).
+* Clock wire (``set_wire_rc -clock``), used by the tree builder to size its
+  levels and by every estimate of the tree before global route: the mean
+  OpenRCX capacitance of every clock net of r09 (0.1517 fF/um) and the OpenRCX
+  resistance of r09's clock nets of at least 40 um (28.4 ohm/um), from r10 on.
+
+=============  ==========  ==============  ======  ==============
+Wire           Resistance  Capacitance,    Factor  Capacitance in
+               (ohm/um)    platform        (r05)   the flow
                            (fF/um)                 (fF/um)
-=============  ==========  ==============  ======  ==============  ============  ==========  ======
-M2             46.2        0.1845          0.871   0.1607          0.1667        +3.7%       201
-M3             36.3        0.1540          0.967   0.1489          0.1465        -1.6%       672
-M4             20.3        0.1894          0.923   0.1748          0.1758        +0.6%       789
-M5             19.3        0.1716          0.862   0.1479          0.1545        +4.4%       89
-M6             11.9        0.1761          0.860   0.1515          0.1516        +0.1%       212
-M7             12.5        0.1470          1       0.1470          not measured  open        0
-unassigned     32.3        0.1733          1       0.1733          0.1634        -5.7%       70,225
-clock          51.4        0.1445          1       0.1445          0.1478        +2.3%       1,527
-=============  ==========  ==============  ======  ==============  ============  ==========  ======
+=============  ==========  ==============  ======  ==============
+M2             46.2        0.1845          0.871   0.1607
+M3             36.3        0.1540          0.967   0.1489
+M4             20.3        0.1894          0.923   0.1748
+M5             19.3        0.1716          0.862   0.1479
+M6             11.9        0.1761          0.860   0.1515
+M7             12.5        0.1470          1       0.1470
+unassigned     55.7        0.1733          r07     0.1634
+clock          28.4        0.1445          r09     0.1517
+=============  ==========  ==============  ======  ==============
 
-The error is the extracted capacitance over the table's, less one, so a
-positive error means that the table lies below extraction. The unassigned
-value is used before global route, for nets that have no layer yet, and is
-compared with every signal net. The clock line compares the platform's clock
-value with every clock net. The vias keep the platform's resistance (V1 to V3
-17.2 ohm, V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm), which the
-sign-off extraction sets too.
+The check (``scripts/own_layer_rc.tcl``, run by ``make own-checks``) measures
+the extracted figures as follows: OpenRCX extraction of the routed block with
+the kit's rules (``rcx_patterns.rules``), and for a layer, of every signal net
+that is at least 5 um long and runs at least 90% of its length on the layer,
+the summed ground and coupling capacitance (pins excluded) over the summed
+length. Clock nets never count for a layer. The unassigned value is compared
+with every signal net and the clock value with every clock net. The check
+passes within 5% a layer with at least 20 nets. The extracted resistance
+includes the vias and is printed for reference only. The closing runs'
+figures are in Figures of the closing runs below. M7 carries too little
+signal wire on this block to be measured (one net at r09).
 
-The factors were fitted on the routed block of r05, on which the platform's
-table lay 3% to 14% above OpenRCX, so that every estimate before routing was
-pessimistic. Each factor is the extracted capacitance of the layer over the
-platform's value. The extracted figure of a layer is measured as the check
-measures it (``scripts/own_layer_rc.tcl``, run by ``make own-checks``):
-OpenRCX extraction of the routed block with the kit's rules
-(``rcx_patterns.rules``), and of every signal net that is at least 5 um long
-and runs at least 90% of its length on the layer, the summed ground and
-coupling capacitance (pins excluded) over the summed length. Clock nets never
-count for a layer, because part of the tree takes a double-spacing rule. The
-check passes within 5% a layer with at least 20 nets. At r07 every measured
-layer passes. M7 carries too little signal wire on this block to be measured,
-and the unassigned value lies 5.7% above extraction. The extracted resistance
-includes the vias and is printed for reference only.
+A single resistance a micron fits delay only where the wire's resistance
+matters, which is on long nets. On r09 the clock nets' OpenRCX resistance
+falls with length, from 82 ohm/um under 10 um (mostly M2 and M3, many vias)
+to 28 ohm/um at 40 um and above (M4 and M5):
+
+=================  ======  ===========  ============  ==========================
+Clock net length   Nets    R (ohm/um)   C (fF/um)     Layers
+=================  ======  ===========  ============  ==========================
+under 5 um         111     82.1         0.1577        M2 56%, M3 33%
+5 to 10 um         263     82.7         0.1614        M2 43%, M3 44%
+10 to 20 um        581     70.3         0.1603        M2 44%, M3 41%
+20 to 40 um        150     51.8         0.1519        M2 32%, M3 33%, M4 20%
+40 to 80 um        56      28.4         0.1334        M4 51%, M5 43%
+80 um and above    22      27.2         0.1363        M4 51%, M5 40%
+=================  ======  ===========  ============  ==========================
+
+r09 estimated the clock with the mean of all clock nets (51.2 ohm/um, fitted
+on r07), which is that of the short leaf nets, while the insertion delay's
+wire lies on the long ones: the trunk, the builder's upper levels and the
+clock inputs. The tree stage read a mean ``core_clk`` insertion of 376.4 ps at
+SS where extraction gave 317.3 ps. Timed again on r09's tree with the long
+nets' resistance, the estimate reads 339.6 ps (and 209.8 ps against 194.1 ps
+at FF), and with the long nets' capacitance as well 328.0 ps. The capacitance
+stays the mean of all clock nets, because it loads every leaf and the check
+holds it within 5%. On a rebuild of the tree from r09's placement with these
+figures, most of the rest lies in the trunk's first stage (62.9 ps estimated
+against 52.5 ps extracted on r09 at SS).
 
 
 Stage margins

@@ -302,7 +302,12 @@ tied low and ``scan_in`` is not read, because the chains are stitched by the
 flow.
 
 ``scan_en`` changes only while both clocks are stopped or run at the shift
-period, at least ten ``core_clk`` shift periods before the first capture edge.
+period (10 ns), and at least 9.6 ns before the next rising edge of either
+clock. A change within 400 ps after a rising edge of ``core_clk``, with both
+clocks in phase at the shift period, meets the rule. ``make scan-shift``
+switches ``scan_en`` around a capture edge of each clock and checks every
+change against this rule, and ``make scan-shift-bad`` shows the check failing
+on a stimulus that changes it 2 ns before the next edge.
 
 The constraints assume less than this rule gives. Sign-off times ``scan_en``
 only as a constant, at 0 in the functional mode (``flow/sdc/sce_func.sdc``) and
@@ -311,10 +316,11 @@ at 1 in the shift mode (``flow/sdc/sce_shift.sdc``), so no change of
 (``flow/sdc/sce_flow_scan.sdc``, which sign-off does not read) against
 ``core_clk`` at the functional period: launched with the 400 ps input budget,
 its paths to the scan-enable pins and the clock gates' test enables get ten
-periods of 1 ns for setup, and hold is checked at the launching edge. Its paths
-to the ``cfg_clk`` flip-flops of chain 15 are not timed at all. The rule's ten
-shift periods (100 ns) are therefore ten times what the flow timed on
-``core_clk``, and they are the only bound on the path to chain 15.
+periods of 1 ns for setup, and hold is checked at the launching edge. A change
+launched 400 ps after an edge and timed over ten periods is the rule's 9.6 ns
+ahead of the next edge, so the rule is what proves the multicycle. Its paths
+to the ``cfg_clk`` flip-flops of chain 15 are not timed at all, and the rule's
+9.6 ns is their only bound.
 ``test_mode`` is a static strap in every mode, and no path from it is timed,
 so it changes only while both clocks are stopped. Shift is the only test mode
 that sign-off times.

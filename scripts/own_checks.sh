@@ -2,7 +2,7 @@
 # usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
 # commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
 # correlation ODB, stage_margins RESULTS, clock_tree RESULTS, all RESULTS,
-# bad RESULTS, and the report clock_stages RESULTS
+# bad RESULTS, and the reports clock_stages RESULTS and estimate_bias RESULTS
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,7 +29,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree|clock_stages): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree|clock_stages|net_caps|estimate_bias): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -189,6 +189,35 @@ clock_stages() {
     flow_settings=()
 }
 
+# a report on the bias of the tree-stage and global-route estimates against
+# extraction: wire capacitance by net length, and the extra delay of the 200
+# worst sign-off paths split into cell and wire arcs
+estimate_bias() {
+    local results=$1
+    local final=$results/6_final.odb cts=$results/4_1_cts.odb grt=$results/5_1_grt.odb
+    local stem=$extracted/6_final dir=$out/estimate_bias item stage odb parasitics
+    need "$final" "$cts" "$grt" || return 1
+    extract "$final" || return 1
+    mkdir -p "$dir"
+    timing signoff "$final" SCE_OWN_PARASITICS=spef SCE_OWN_SPEF="$stem.spef" \
+        SCE_OWN_PROPAGATED=1 SCE_OWN_COUNT=200 LAYER_PARASITICS_FILE= || return 1
+    for item in "final spef $final" "cts placement $cts" "grt global_routing $grt"; do
+        read -r stage parasitics odb <<< "$item"
+        run_flow "net_caps_$stage" own_net_caps.tcl SCE_OWN_DB="$odb" SCE_OWN_PARASITICS=$parasitics \
+            SCE_OWN_SPEF="$stem.spef" SCE_OWN_PROPAGATED=1 SCE_OWN_ENDPOINTS="$out/timing/signoff.tsv" \
+            SCE_OWN_TABLE="$dir/$stage.caps" SCE_OWN_PATHS="$dir/$stage.paths" \
+            $([ "$stage" = final ] && echo LAYER_PARASITICS_FILE=) || return 1
+    done
+    for stage in cts grt; do
+        if python3 "$scripts/own_estimate_bias.py" "$stage" "$stem.nets.tsv" "$dir/final.caps" "$dir/final.paths" \
+            "$dir/$stage.caps" "$dir/$stage.paths" > "$dir/$stage.txt" 2>&1; then
+            echo "estimate_bias: $stage in $dir/$stage.txt"
+        else
+            fail "estimate_bias could not compare $stage: $(tail -1 "$dir/$stage.txt")"
+        fi
+    done
+}
+
 # Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
 # SCE_OWN_GRT_DB.
 stage_margins() {
@@ -295,6 +324,7 @@ case $command in
     stage_margins) stage_margins "$argument" ;;
     clock_tree) clock_tree "$argument" ;;
     clock_stages) clock_stages "$argument" ;;
+    estimate_bias) estimate_bias "$argument" ;;
     all)
         slvt_share "$argument/6_final.odb"
         utilization "$argument/6_final.odb"
