@@ -194,7 +194,12 @@ with every signal net and the clock value with every clock net. The check
 passes within 5% a layer with at least 20 nets. The extracted resistance
 includes the vias and is printed for reference only. The closing runs'
 figures are in Figures of the closing runs below. M7 carries too little
-signal wire on this block to be measured (one net at r09).
+signal wire on this block to be measured (one net at r09). The global router
+fills M2 to M4 first and leaves M7 at 0.18% of its capacity (r10). With
+resistance-aware layer assignment (``ENABLE_RESISTANCE_AWARE``), tried on
+r10's tree stage, M7 rises to 1.24% and 6,678 um of guides, but no net of 5 um
+or more has 90% of its guides on M7 (27 have half), so the flow keeps the
+default assignment and M7 stays unmeasured.
 
 A single resistance a micron fits delay only where the wire's resistance
 matters, which is on long nets. On r09 the clock nets' OpenRCX resistance
@@ -252,14 +257,11 @@ later stages have room for what the estimate misses.
      - as the clock tree
      - 25 ps
 
-The margins were set before any block was routed, as allowances rather than
-fits to a measurement. Placement repair worked to 0 ps until r03 and to 20 ps
-from r04 on, which is left for legalization and for the skew that the clock
-tree adds. From the clock tree on, setup repair stops at 10 ps and hold repair
-works to 15 ps, which is left for routing and extraction. At r07 the tree
-stage's repair ended at +10.4 ps of setup and +8.7 ps of hold, and the routed
-block kept +11.6 ps of setup at SS and +3.9 ps of hold at FF after
-extraction.
+The margins were first set as allowances, before any block was routed.
+Placement repair worked to 0 ps until r03 and to 20 ps from r04 on, which is
+left for legalization and for the skew that the clock tree adds. From the
+clock tree on, setup repair stops at 10 ps and hold repair works to 15 ps,
+which is left for routing and extraction.
 
 The limits are those of the specification, and they bound the spread of the
 margined slack against sign-off. For each of the 200 worst setup endpoints at
@@ -270,24 +272,70 @@ that stage's parasitics (placement estimate before and after the tree, the
 global route's own estimate after it), and ``scripts/own_compare.py`` forms
 the spread.
 
-=================  ==========  ==========  ===================  ==============
-Stage, r07         Maximum     Median      Endpoints outside    Mean spread
-=================  ==========  ==========  ===================  ==============
-placement          176.4 ps    18.0 ps     8 of 200 (60 ps)     +13.6 ps
-clock tree         73.0 ps     25.4 ps     24 of 200 (40 ps)    -25.8 ps
-global route       42.2 ps     23.7 ps     92 of 200 (25 ps)    -24.5 ps
-=================  ==========  ==========  ===================  ==============
+Margins from the correlation data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the tree the clocks are ideal, and placement reads 33.6 ps more slack
-than sign-off on average. After the tree the estimates read 15.8 ps (clock
-tree) and 14.5 ps (global route) less slack than sign-off on average, so the
-10 ps margin leaves the spread centred near -25 ps. The correlation check of
-the 500 worst paths at r07 places the difference in the launch clock. The
-global-route estimate's latency at the startpoints lies 39.9 ps above
-extraction on average, while the data paths agree within 2.7% at the 95th
-percentile. None of the three stages met its limit at r07, and the misses
-stand in ``signoff/pending``.
+A stage's margin keeps the endpoints safe at sign-off when it is at least
+the largest amount by which the stage reads more slack than sign-off. The
+spread stays within its limit L only when the margin lies between the largest
+difference less L and the smallest difference plus L. On r09's 200 worst
+endpoints the differences (stage slack less sign-off slack) were:
 
+=================  ========  ========  ========  ========  ========  =================  ===============
+Stage, r09         Mean      Std.      5%        95%       Largest   Margin for safety  Margin for the
+                             dev.                                                       limit
+=================  ========  ========  ========  ========  ========  =================  ===============
+placement          +27.1     23.8      -1.8      +51.4     +263.6    +263.6 ps (one     none (60 ps)
+                                                                     endpoint), else
+                                                                     +62.9 ps
+clock tree         -9.3      11.5      -24.9     +15.4     +38.5     +38.5 ps           -1.5 to +12.9 ps
+                                                                                        (40 ps)
+global route       -15.2     5.0       -23.4     -8.3      +10.3     +10.3 ps           -14.7 to -1.2 ps
+                                                                                        (25 ps)
+=================  ========  ========  ========  ========  ========  =================  ===============
+
+The flow keeps its margins. Placement's 20 ps leaves the ideal clocks'
+optimism to the tree stage, which times the built tree and repairs it. The
+tree stage's 10 ps lies inside its window, and the 15 endpoints that it reads
+more than 10 ps optimistic keep their slack at sign-off because the global
+route repairs them again. At global route the two demands conflict: 10 ps is
+the largest optimism seen (one endpoint, a lane's ``act_index`` behind the
+high-fanout pick positions), while the limit asks for a margin of -1.2 ps or
+less. The 199 other endpoints read at least 4.8 ps less slack than sign-off.
+A negative margin would take the margin for safety away, so the global-route
+spread stays open until its estimate loses its bias.
+
+Causes of the differences
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make estimate-bias`` compares each estimate's wire capacitance with OpenRCX
+net by net, by routed length, and splits the extra delay of the 200 worst
+sign-off paths into cell arcs and wire arcs.
+
+* Global route. The estimate ties each pin to the centre of its gcell (0.57
+  um square on this block, so a pin lies 0.29 um from it on average, about
+  0.9 um for a net of three pins), so it adds 0.10 to 0.15 fF to every signal
+  net whatever its length: 2.27 times
+  the extracted capacitance under 1 um, 1.26 times at 2 to 5 um, 0.97 at 80
+  um and above (r09). The global route's total length is 527,725 um against
+  416,483 um routed. On the 131 worst paths that are alike in both, the data
+  path runs 11.9 ps slow, 12.3 ps of it in cell arcs (the extra load) and
+  -0.4 ps in wire arcs. A per-layer table cannot take a per-net offset, and
+  the layer check holds each layer within 5% of extraction, so the bias stays
+  with the estimator. The estimate's clock latency also runs about 32 ps above
+  extraction at both ends of a path, which cancels in the slack.
+* Clock tree. Up to r09 the clock wire's resistance was the mean of all clock
+  nets, twice that of the long nets that carry the insertion delay, so the
+  tree stage read the clock 59 ps late at SS (Wire RC table). Launch and
+  capture cancel in most of it; the rest set the mean difference of -9.3 ps.
+  From r10 on the clock wire takes the long nets' resistance. The data paths
+  agree within 1.2 ps on average.
+* Placement. The one endpoint 263.6 ps optimistic is the input
+  ``s_wgt_tdata[52]`` into ``u_wgt_unpack.entry_data[1][52]``. Its data path
+  takes 101.7 ps at placement and 325.6 ps at sign-off, because hold repair
+  at the tree stage put two hold buffers (``hold19053``, ``hold19174``, about
+  105 ps each at SS) on it to meet the input's 0 ps minimum delay at FF.
+  Placement cannot see hold repair, so no margin covers this endpoint.
 
 Figures of the closing run
 --------------------------
