@@ -294,6 +294,11 @@ global route       -15.2     5.0       -23.4     -8.3      +10.3     +10.3 ps   
                                                                                         (25 ps)
 =================  ========  ========  ========  ========  ========  =================  ===============
 
+r10, with the clock wire's new resistance, gave nearly the same: placement
++25.2 ps mean (largest +66.4 ps), clock tree -9.4 ps (largest +34.5 ps,
+window -5.5 to +12.1 ps), global route -15.0 ps (largest +9.9 ps, window
+-15.1 to -2.7 ps).
+
 The flow keeps its margins. Placement's 20 ps leaves the ideal clocks'
 optimism to the tree stage, which times the built tree and repairs it. The
 tree stage's 10 ps lies inside its window, and the 15 endpoints that it reads
@@ -335,38 +340,44 @@ sign-off paths into cell arcs and wire arcs.
   takes 101.7 ps at placement and 325.6 ps at sign-off, because hold repair
   at the tree stage put two hold buffers (``hold19053``, ``hold19174``, about
   105 ps each at SS) on it to meet the input's 0 ps minimum delay at FF.
-  Placement cannot see hold repair, so no margin covers this endpoint.
+  Placement cannot see hold repair, so no margin covers this endpoint. At
+  r10 no input path is among the 200 worst endpoints, and placement passes.
 
-Figures of the closing run
---------------------------
+Figures of the closing runs
+---------------------------
 
-The closing run is r09. Its figures are from the same commands as r07's.
+The closing runs are r09 and r10. Their figures are from the same commands as
+r07's. r10 differs from r09 in the clock wire's resistance alone.
 
-==================================  =================  =======================  ===========================
-Figure                              r07                r09                      Command
-==================================  =================  =======================  ===========================
-layer RC error, M2 to M6            +3.7, -1.6, +0.6,  +0.5, +0.2, +1.5, +0.9,  ``make own-checks``
-                                    +4.4, +0.1%        +0.5%
-layer RC error, M7                  not measured       not measured (1 net)     ``make own-checks``
-unassigned wire error               -5.7%              +0.7%                    ``make own-checks``
-clock wire error                    +2.3%              +2.6%                    ``make own-checks``
-stage spread, placement             176.4 ps, 8 out    243.6 ps, 1 out          ``make own-checks``
-stage spread, clock tree            73.0 ps, 24 out    37.1 ps, 0 out           ``make own-checks``
-stage spread, global route          42.2 ps, 92 out    36.2 ps, 84 out          ``make own-checks``
-mean stage difference, tree and     -25.8, -24.5 ps    -19.3, -25.2 ps          ``make own-checks``
+==================================  =================  =======================  =======================  ====================
+Figure                              r07                r09                      r10                      Command
+==================================  =================  =======================  =======================  ====================
+layer RC error, M2 to M6            +3.7, -1.6, +0.6,  +0.5, +0.2, +1.5, +0.9,  -2.7, +0.1, +1.5, +1.6,  ``make own-checks``
+                                    +4.4, +0.1%        +0.5%                    +2.3%
+layer RC error, M7                  not measured       not measured (1 net)     not measured (1 net)     ``make own-checks``
+unassigned wire error               -5.7%              +0.7%                    +0.6%                    ``make own-checks``
+clock wire error (capacitance)      +2.3%              +2.6%                    -0.5%                    ``make own-checks``
+stage spread, placement             176.4 ps, 8 out    243.6 ps, 1 out          46.4 ps, 0 out           ``make own-checks``
+stage spread, clock tree            73.0 ps, 24 out    37.1 ps, 0 out           37.9 ps, 0 out           ``make own-checks``
+stage spread, global route          42.2 ps, 92 out    36.2 ps, 84 out          37.8 ps, 101 out         ``make own-checks``
+mean stage difference, tree and     -25.8, -24.5 ps    -19.3, -25.2 ps          -19.4, -25.0 ps          ``make own-checks``
 global route, margin included
-launch latency of the global-route  +39.9 ps           +32.6 ps                 ``make own-checks``
-estimate against extraction
-routed setup at SS, hold            +11.6, +3.9 ps     +18.7 ps, +10.1 ps       ``signoff run``
-global route overflow, busiest      0, M2 33%          0, M2 34.1%              ``make flow-grt``
+clock latency of the tree stage     n/m                +68.2 ps, +58.5 ps       +30.8 ps, +25.1 ps       ``make own-checks``
+against extraction, launch and
+capture
+global-route data path against      n/m                +11.9 ps (cell arcs      +12.1 ps (cell arcs      ``make estimate-bias``
+extraction, 200 worst                                  +12.3 ps)                +12.2 ps)
+mean core_clk insertion at SS,      n/m                376.4, 317.3 ps          339.6, 315.8 ps          ``make own-checks``
+tree stage and extracted
+routed setup at SS, hold            +11.6, +3.9 ps     +18.7 ps, +10.1 ps       +20.4 ps, +5.5 ps        ``signoff run``
+global route overflow, busiest      0, M2 33%          0, M2 34.1%              0, M2 34.0%              ``make flow-grt``
 layer
-SLVT share                          7.7%               7.4%                     ``make own-checks``
-==================================  =================  =======================  ===========================
+SLVT share                          7.7%               7.4%                     7.4%                     ``make own-checks``
+==================================  =================  =======================  =======================  ====================
 
-At r09 the unassigned-wire and clock-wire values are those fitted on r07, and
-they lie within 1% and 3% of extraction. The clock-tree stage now meets its
-window. The global-route stage still misses, since its estimate reads about
-15 ps less slack than sign-off and the 10 ps margin adds to that, and the
-bias of the launch clock is not yet traced. A block that takes this set-up
-over should expect the global-route estimate to be pessimistic by this much,
-and judge its global-route slack with the margin set to 0.
+At r10 the tree stage's clock latency lies about 30 ps above extraction at
+both ends of a path, against 60 to 70 ps at r09, and every figure of the
+clock-tree check passes. The global-route stage still misses, for the cause
+given in Stage margins. A block that takes this set-up over should expect the
+global-route estimate to read about 15 ps less slack than sign-off on its
+worst paths, and judge its global-route slack with that in mind.

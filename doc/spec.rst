@@ -835,7 +835,8 @@ The insertion limits are the sums above, widened outward to a multiple of
 5 ps. The skew limits are those of the first derivation, which
 r09 met at both views. The tree stage's estimate still lies above extraction,
 by 22 ps at SS and 16 ps at FF on the mean ``core_clk`` insertion of r09's tree
-with the figures above, most of it in the first trunk stage (10 ps).
+with the figures above (24 and 17 ps on r10's, which was built with them), most
+of it in the first trunk stage (10 ps).
 
 Insertion is the clock arrival at the clock pins of the flip-flops and macros,
 and skew is the latest less the earliest of them in one clock. ``make
