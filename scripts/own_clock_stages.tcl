@@ -6,20 +6,7 @@
 # The corner comes from the flow's CORNER, the parasitics from SCE_OWN_SPEF or
 # else from the placement estimate. scripts/own_clock_stages.py sums them up.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(SCE_OWN_DB)
-unset -nocomplain ::env(SCE_SCAN_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(SCE_FUNC_SDC)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty SCE_OWN_SPEF]} {
-    read_spef $::env(SCE_OWN_SPEF)
-} else {
-    source $::env(LAYER_PARASITICS_FILE)
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] own_clock_setup.tcl]
 
 proc arrival {name} {
     set pin [sta::find_pin $name]

@@ -4,21 +4,8 @@
 # from the flow's CORNER, the parasitics from SCE_OWN_SPEF or else from the
 # placement estimate.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] own_clock_setup.tcl]
 set corner [dict get {WC SS TC TT BC FF} $::env(CORNER)]
-read_db $::env(SCE_OWN_DB)
-unset -nocomplain ::env(SCE_SCAN_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(SCE_FUNC_SDC)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty SCE_OWN_SPEF]} {
-    read_spef $::env(SCE_OWN_SPEF)
-} else {
-    source $::env(LAYER_PARASITICS_FILE)
-    estimate_parasitics -placement
-}
 
 # sink arrivals
 set failed 0
