@@ -8,7 +8,8 @@ checks. It differs from r09 (f21f505) in one flow input, the clock wire's
 resistance in ``flow/tech/layer_rc.tcl``, and in the tests and documents
 merged since. Its own ``signoff run signoff/sce.toml`` gave SIGNOFF PASS with
 r09's recorded figures compared, and ``signoff run signoff/sce.toml --record``
-on the same database then wrote ``runs/signoff.csv``.
+on the same database then wrote ``runs/signoff.csv`` (SIGNOFF PASS, 28 passed,
+record not applicable).
 
 The project's own checks were run again on the same database from a clone of
 commit 03ed8b1, which differs from 2883ee3 in the clock targets, the reports
@@ -150,7 +151,9 @@ Own checks
 ----------
 
 At commit 03ed8b1 (``make own-checks``, ``make clock-stages`` and ``make
-estimate-bias`` with ``OWN_RESULTS`` set to this run's ``eco`` results):
+estimate-bias`` with ``OWN_RESULTS`` set to this run's ``eco`` results). The
+clock-tree check and the stage report were run again at bc5a283, after their
+set-up moved into one shared script, with the same figures.
 
 =====================================  ===============================  ===========================
 Check                                  r10                              Target
