@@ -202,7 +202,12 @@ margin between -15.1 and -2.7 ps. The item stays in ``signoff/pending``
 ``make signoff`` in the clone itself ran the checks of 2883ee3, with r09's
 targets of 300 to 450 ps at SS and 190 to 300 ps at FF, which the extracted
 tree misses as r09's did; that and the two misses above are its own checks'
-failures.
+failures. It took 10,126 s and ended with exit 2 on them alone. Every other
+step passed: the hand-off views (517 LEF pins agree), the floorplan rules and
+the rejection of a broken chain, the scan shift with ``scan_en`` switched by
+the tester's rule and its four bad inputs (a late ``scan_en`` among them),
+the four-state check and its bad RTL, and ``make own-checks-bad``, which
+rejected all six bad inputs.
 
 Not checked
 -----------
