@@ -209,6 +209,22 @@ the tester's rule and its four bad inputs (a late ``scan_en`` among them),
 the four-state check and its bad RTL, and ``make own-checks-bad``, which
 rejected all six bad inputs.
 
+Release
+-------
+
+``signoff run signoff/sce.toml --release`` then ran on the same database at
+commit 7b2dfd7, whose flow inputs are those of 2883ee3 (it differs in the
+clock targets, the own checks, ``runs/signoff.csv`` and documents). It
+compares the figures with ``runs/signoff.csv`` as recorded above.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 7b2dfd7 is release 1.1 of the block. It is not signed off, because the
+two own checks above still fail.
+
 Not checked
 -----------
 

@@ -4,7 +4,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 **The block is not yet signed off.** The sign-off command passes it, but two of the project's own checks still fail, and the design counts as signed off only when both hold on one run. Run r10 (`make signoff` on a clean clone of commit 2883ee3, 8 threads) takes the frozen RTL to GDS with no router violation, and its own `signoff run signoff/sce.toml` gives SIGNOFF PASS at sce (29 checks passed, r09's recorded figures compared); `signoff run --record` on the same database recorded its figures in `runs/signoff.csv`. The project's own checks, run at commit 03ed8b1 on that database (the clock targets were derived again at 997abf8 from r09's trees, before r10 built its own), pass except two: M7 carries too little wire to measure the layer table, and the global-route stage's margined slack lies more than 25 ps from sign-off on 101 of the 200 worst endpoints, because the global-route estimate adds 0.10 to 0.15 fF to every net. Each stands in `signoff/pending` with its figure and cause, beside the row on the locked cell count.
 
-Release 1.0 is commit 6da734b, on the r09 database. The hand-off views are built by `make handoff` from the routed database (variant `eco`) and are described in Sokolovite-SCE integration, whose figures are r09's unless they say otherwise.
+Release 1.1 is commit 7b2dfd7: `signoff run signoff/sce.toml --release` on the r10 database gives SIGNOFF PASS (29 checks passed, with the recorded figures compared), and its flow inputs are those of 2883ee3, from which `make signoff` built that database on a clean checkout (it differs in the clock targets, the own checks and documents). Release 1.0 is commit 6da734b, on the r09 database. Neither is signed off, for the two own checks above. The hand-off views are built by `make handoff` from the routed database (variant `eco`) and are described in Sokolovite-SCE integration, whose figures are r09's unless they say otherwise.
 
 ![Routed block (r10)](runs/img/r10_final_small.png)
 
@@ -38,7 +38,7 @@ Release 1.0 is commit 6da734b, on the r09 database. The hand-off views are built
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction at SS and FF as sign-off's stand-in. r10's own checks ran at commit 03ed8b1, whose checks and targets differ from those of 2883ee3, the commit that built the database; r10's `make signoff` itself ran the checks of 2883ee3, whose clock targets (300 to 450 ps at SS) the extracted tree misses as r09's did.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit 2eec052 with an empty HOME: 11 passed, 0 failed, in 14.9 minutes on 8 threads (flow through global placement 563 s, the bench, coverage and mutants 193 s).
+CI (`.ci/run`) was rehearsed on a clean clone of commit 31a7570 with an empty HOME: 11 passed, 0 failed, in 15.1 minutes on 8 threads, beside the running release check. The commits after it change documents only.
 
 ## RTL freeze
 
