@@ -53,10 +53,11 @@ Closed: the specification, interface and review table (`doc/`), the bit-exact mo
 Open items and known weaknesses:
 
 - The global-route stage's margined slack lies more than 25 ps from sign-off on 101 of the 200 worst endpoints at r10 (max 37.8 ps, mean -25.0 ps). The global-route estimate ties each pin to the centre of its 0.57 um gcell, which adds 0.10 to 0.15 fF to every signal net (2.27 times extraction under 1 um), so its worst paths run 12.1 ps slow in cell delay (`make estimate-bias`). A per-layer table cannot take that per-net offset, and the spread limit would need a negative setup margin where one endpoint reads 9.9 ps more slack than sign-off, so the flow keeps its 10 ps margin (Sokolovite-SCE flow set-up, Stage margins). Placement and the tree stage pass at r10.
+- Hold passes with less room than at r09: +5.5 ps at SS on the path from `scan_in[14]` into a scan input of the output packer, and +7.8 ps at FF on a chain link (r09: +10.1 and +12.5 ps).
 - The tree stage's clock estimate still lies above extraction, by 24 ps on the mean core_clk insertion at SS (339.6 against 315.8 ps at r10), mostly in the trunk's first stage.
 - M7 carries too little signal wire to measure the layer table: the global router gives it 0.18% of its capacity at r10, and one net of 5 um or more runs 90% on it (20 are needed). Resistance-aware layer assignment, tried at global route on r10's tree stage, raises M7 to 1.24% but leaves no net of 5 um with 90% of its guides on M7. Every other layer and both wire values lie within 5% of extraction.
 - One mutant survives the draw: a clock gate's test enable inverted, so that requantizer 0's partial-product gate passes every clock in functional mode. The registers behind it only reload the values that they hold, so no port shows it, and the sign-off bench may not reach inside the design (design review, row 29). The lost reset on the sequencer's job-done flag is now caught by a test-mode core reset over the done edge.
-- The locked size (`cells = 96000`) is twice the specification's planned 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
+- The locked size (`cells = 96000`) is twice the requirement's estimate of 48,000 cells. `signoff/sce.toml` tightens the size ratio to 0.75 so that the synthesized netlist is held to 72,000 cells, and the row stands in `signoff/pending`.
 - The specification now plans the 65,077 cells of synthesis, with the units of the hierarchical synthesis; its first unit estimates were low, and the function is neither padded nor cut.
 - The hand-off views of release 1.0 were built from the r09 database, and `make handoff` built r10's as part of its `make signoff` (variant `eco`, which the ECO stage passed on unchanged). The models' arcs of the three reset-gated handshake outputs (`m_out_tvalid`, `s_act_tready`, `s_wgt_tready`) come from the reset release path, which sets them about 106 ps too slow at SS at r09 (integration notes, Clock to output of m_out_tvalid). The models' input checks carry none of the block's internal derate.
 - The bench drives `cfg_clk` at 10 ns and at two other phases to `core_clk` (edges 50 ps before and after a `core_clk` edge), at a non-integer period (10.37 ns) and at 4.002 ns, just above the four `core_clk` periods that the block needs (`make function`: 12 runs pass). The bench builds in Verilator only, since Icarus 13 rejects its string `getc` calls.
