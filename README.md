@@ -38,7 +38,7 @@ Release 1.1 is commit 7b2dfd7: `signoff run signoff/sce.toml --release` on the r
 
 Timing that touches the fakeram macros rests on their typical-only views, and their power on the stated SRAM figures, so those figures are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction at SS and FF as sign-off's stand-in. r10's own checks ran at commit 03ed8b1, whose checks and targets differ from those of 2883ee3, the commit that built the database; r10's `make signoff` itself ran the checks of 2883ee3, whose clock targets (300 to 450 ps at SS) the extracted tree misses as r09's did.
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit 31a7570 with an empty HOME: 11 passed, 0 failed, in 15.1 minutes on 8 threads, beside the running release check. The commits after it change documents only.
+CI (`.ci/run`) was rehearsed on a clean clone of commit e3fe775 with an empty HOME: 11 passed, 0 failed, in 12.9 minutes on 8 threads. The commits after it change the README only.
 
 ## RTL freeze
 
