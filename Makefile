@@ -113,12 +113,14 @@ scan-shift-bad:
 # platform's, and the SLVT copy as the placement stage
 OWN_RESULTS ?= $(BUILD)/flow/results/asap7/sce/$(SIGNOFF_VARIANT)
 OWN_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
+OWN_GRT_SETUP_MARGIN := $(shell sed -n 's/^export SCE_GRT_SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
+OWN_MARGINS = SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) SCE_GRT_SETUP_SLACK_MARGIN=$(OWN_GRT_SETUP_MARGIN)
 
 own-checks:
-	SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) bash scripts/own_checks.sh all $(OWN_RESULTS)
+	$(OWN_MARGINS) bash scripts/own_checks.sh all $(OWN_RESULTS)
 
 own-checks-bad:
-	SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) bash scripts/own_checks.sh bad $(OWN_RESULTS)
+	$(OWN_MARGINS) bash scripts/own_checks.sh bad $(OWN_RESULTS)
 
 # stage delays of both clock trees after extraction, the basis of the
 # specification's insertion targets (a report, not a check)

@@ -14,6 +14,7 @@ out=${SCE_OWN_OUT:-$root/build/owncheck/sce}
 extracted=${SCE_OWN_EXTRACT:-$out/extract}
 clock=${SCE_OWN_CLOCK:-core_clk}
 margin=${SETUP_SLACK_MARGIN:-0}
+grt_margin=${SCE_GRT_SETUP_SLACK_MARGIN:-$margin}
 threads=4
 time_limit=${SCE_OWN_TIME_LIMIT:-5400}
 
@@ -240,7 +241,7 @@ stage_margins() {
     python3 "$scripts/own_compare.py" stage_margins "$endpoints" \
         --stage "place:$out/timing/place.tsv:20:60" \
         --stage "cts:$out/timing/cts.tsv:$margin:40" \
-        --stage "grt:$out/timing/grt.tsv:$margin:25" > "$log" 2>&1
+        --stage "grt:$out/timing/grt.tsv:$grt_margin:25" > "$log" 2>&1
     report stage_margins $? "$log"
 }
 

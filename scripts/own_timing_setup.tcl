@@ -1,7 +1,8 @@
 # Design, constraints and parasitics as the timing checks load them, for
 # scripts/own_timing.tcl and scripts/own_net_caps.tcl. SCE_OWN_DB is the
 # database, SCE_OWN_PARASITICS one of spef (SCE_OWN_SPEF), placement or
-# global_routing, SCE_OWN_PROPAGATED 1 for a built tree.
+# global_routing (corrected as in flow/route/estimate.tcl, its files beside
+# SCE_OWN_TABLE), SCE_OWN_PROPAGATED 1 for a built tree.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -45,8 +46,13 @@ switch -- $parasitics {
     spef {
         read_spef [setting SCE_OWN_SPEF]
     }
-    placement - global_routing {
-        estimate_parasitics -$parasitics
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        # the estimate as the repair at global route sees it
+        source $::env(SCE_FLOW_DIR)/route/estimate.tcl
+        sce_global_route_estimate [file rootname [setting SCE_OWN_TABLE]].estimate
     }
     default {
         error "unknown parasitics $parasitics"
