@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias layer-fit check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -131,6 +131,11 @@ clock-stages:
 # by net length and along the 200 worst paths (a report, not a check)
 estimate-bias:
 	bash scripts/own_checks.sh estimate_bias $(OWN_RESULTS)
+
+# the layer table by a fit across layers, beside the per-net figures of the
+# last own-checks (a report, not a check)
+layer-fit:
+	bash scripts/own_checks.sh layer_fit $(OWN_RESULTS)
 
 # the floorplan and scan rules on the routed block
 check-floorplan-final:

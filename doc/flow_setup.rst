@@ -194,12 +194,36 @@ with every signal net and the clock value with every clock net. The check
 passes within 5% a layer with at least 20 nets. The extracted resistance
 includes the vias and is printed for reference only. The closing runs'
 figures are in Figures of the closing runs below. M7 carries too little
-signal wire on this block to be measured (one net at r09). The global router
-fills M2 to M4 first and leaves M7 at 0.18% of its capacity (r10). With
-resistance-aware layer assignment (``ENABLE_RESISTANCE_AWARE``), tried on
-r10's tree stage, M7 rises to 1.24% and 6,678 um of guides, but no net of 5 um
-or more has 90% of its guides on M7 (27 have half), so the flow keeps the
-default assignment and M7 stays unmeasured.
+signal wire on this block to be measured (one net at r09 and at r10): the
+global router fills M2 to M4 first and leaves M7 at 0.18% of its capacity
+(r10). Three ways of measuring it were tried, and none is kept:
+
+* Resistance-aware layer assignment (``ENABLE_RESISTANCE_AWARE``), on r10's
+  tree stage: M7 rises to 1.24% of its capacity and 6,678 um of guides, but no
+  net of 5 um or more has 90% of its guides on M7 (27 have half).
+* Long nets on the wide layers by the router's own layer choice, on r10's
+  global-route netlist routed again. This OpenROAD gives signal nets one layer
+  range for all (``set_routing_layers -signal``), so no net can be sent to M6
+  and M7 by name. Priority for the 10% most critical nets
+  (``-critical_nets_percentage 10``) left M7 at 635 um of guides, and halving
+  the capacity of M2 to M4 (adjustment 0.5 there, 0 on M5 to M7) moved wire to
+  M5 and M6 (51,091 and 63,385 um) but left M7 at 964 um: no net of 5 um with
+  90% on M7 either way (8 and 14 with half). The second setting read the 200
+  worst endpoints 0.3 ps worse on average.
+* A fit across layers, which would use every net's M7 segments
+  (``make layer-fit``, a report): least squares of each signal net's OpenRCX
+  capacitance on its routed length a layer, over the 67,818 signal nets of
+  r10. It gives M7 0.1671 fF/um with a 95%
+  confidence interval of 3.4% (720 um of M7 on 72 nets), 13.7% above the
+  table, but it does not reproduce the per-net method on the layers that both
+  measure: M2 0.1811 fF/um (+15.8% against 0.1564), M3 -2.5%, M4 +3.0%, M5
+  +4.8%, M6 +2.2%, where 1% was asked. The per-net method charges a net's vias
+  and other layers to its main layer, which the fit cannot. Nets of 5 um and
+  more only, or 20 um and more, give the same picture (M2 +16.0% and
+  +16.9%, M7 interval 7.4% and 11.6%).
+
+The M7 entry therefore stays the platform's, and its check stays open
+(``signoff/pending``).
 
 A single resistance a micron fits delay only where the wire's resistance
 matters, which is on long nets. On r09 the clock nets' OpenRCX resistance
@@ -230,6 +254,86 @@ figures, most of the rest lies in the trunk's first stage (62.9 ps estimated
 against 52.5 ps extracted on r09 at SS).
 
 
+Global-route estimate
+---------------------
+
+The repair at global route and the project's checks of global-routed
+databases use the tool's global-route estimate with one correction
+(``flow/route/estimate.tcl``), from r11 on.
+
+The estimator joins each pin to the centre of its gcell (0.57 um square on
+this block) by a wire on the pin's routing layer, and puts half of that wire's
+capacitance on the pin and half on the gcell centre. Routed nets reach their
+pins from the nearest track. On r10, timed on its global-route netlist routed
+again (which reproduces the flow's estimate within 0.3 ps on the 200 worst
+endpoints), the estimate gave the 67,818 signal nets 72,614 fF of
+capacitance against OpenRCX's 65,081 fF. The excess grows with the pin ties:
+a least-squares fit over all signal nets gives 0.085 fF of excess for each um
+of pin tie (70,157 um of ties, measured from each pin to its gcell centre),
+and the pin-side halves come to 0.089 fF for each um, 6,227 fF in all. The
+correction drops those halves: the estimate is written as SPEF, whose writer
+keeps the capacitance of the wire nodes and leaves out that of the pin nodes,
+and read back, a file for each corner. The procedure sums what the files leave
+out and stops the run when that is nothing.
+
+==============================  =========================  =========================
+Signal nets of r10, by routed   Estimate against OpenRCX   Corrected estimate
+length                          (capacitance)              against OpenRCX
+==============================  =========================  =========================
+under 1 um (33,563 nets)        2.28                       1.64
+1 to 5 um (19,910)              1.34                       1.14
+5 to 20 um (8,680)              1.11                       1.02
+20 to 80 um (5,149)             1.01                       0.97
+80 um and above (516)           0.97                       0.96
+all                             1.116                      1.025
+==============================  =========================  =========================
+
+On the 200 worst setup endpoints of r10 (SS, functional mode), global-route
+slack less OpenRCX slack:
+
+=========================================  ========  =====  ========  ========  ================
+Estimate                                   Mean      Std.   Smallest  Largest   Margin window
+                                                     dev.                       for 25 ps
+=========================================  ========  =====  ========  ========  ================
+the tool's, as the flow had it to r10      -15.3     5.6    -28.2     +9.9      -15.1 to -3.2 ps
+``global_route -use_cugr``                 +31.8     17.4   -4.6      +67.3     none
+corrected (``flow/route/estimate.tcl``)    -3.8      5.4    -16.5     +24.6     -0.4 to +8.5 ps
+=========================================  ========  =====  ========  ========  ================
+
+Three changes at the pin tie were tried, each judged on r10's global-route
+netlist against r10's extraction:
+
+* A finer gcell grid. The router takes no grid from the database: a 0.285 um
+  grid created in the database before ``global_route`` was replaced by its own
+  0.57 um grid (the same congestion and 524,456 um of wire), and the command
+  has no option for it. Not possible with this OpenROAD.
+* The other router's guides (``global_route -use_cugr``). It routed in 12 s
+  against 26 s, but left 2,711 nets with overflow (187 units), and its
+  estimate read the worst endpoints 31.8 ps optimistic on average, up to
+  67.3 ps. Not kept.
+* The per-net correction above. Kept.
+
+The one endpoint that the corrected estimate reads far optimistic (+24.6 ps,
++9.9 ps before the correction) is ``g_lane[0].u_lane.act_index[0][8]``,
+reached from ``pick_position[0][5]`` through a distribution of eight buffers
+(``fanout19038``, ``place17533``, ``fanout18882``, ``place17532``,
+``place17530``, ``fanout18704``, ``fanout18703``), four of them driving 32
+loads each with ``BUFx2`` and 160 to 190 ps of slew. Neither a repair after
+global route nor the wire's length explains it: the nets have the same cells
+in both, and their capacitance agrees within 5% (``net19036``: 5.89 fF
+extracted, 6.11 fF estimated, 34.6 um routed over a 19.8 um bounding box).
+The difference is the route's tree: on the long 32-load nets the routed wire
+reaches the next repeater later than the estimate's Steiner tree does
+(``place17533`` +9.1 ps, ``place17532`` +7.9 ps, ``place17530`` +4.2 ps
+stage delay at extraction), and at the end the sign-off's worst branch of the
+selection logic (``_093576_``) is not the estimate's (``_093569_``). The
+cause is the high fanout with a weak driver. A fanout bound of 16 in place of
+32, tried on r10's placement, buffered 1,024 nets with 2,023 more buffers and
+raised the tree stage's hold repair from 566 to 1,919 buffers, so it was not
+kept. Stronger drivers for the distribution nets alone (a slew bound on them)
+are what would be tried next.
+
+
 Stage margins
 -------------
 
@@ -253,15 +357,17 @@ later stages have room for what the estimate misses.
      - ``flow/backend.mk`` (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``)
      - 40 ps
    * - global route
-     - setup 10 ps, hold 15 ps
-     - as the clock tree
+     - setup 7 ps, hold 15 ps (to r10: 10 ps and 15 ps)
+     - ``flow/backend.mk`` (``SCE_GRT_SETUP_SLACK_MARGIN``,
+       ``SCE_GRT_HOLD_SLACK_MARGIN``), applied by ``flow/route/post_grt.tcl``
      - 25 ps
 
 The margins were first set as allowances, before any block was routed.
 Placement repair worked to 0 ps until r03 and to 20 ps from r04 on, which is
 left for legalization and for the skew that the clock tree adds. From the
-clock tree on, setup repair stops at 10 ps and hold repair works to 15 ps,
-which is left for routing and extraction.
+clock tree on, setup repair stopped at 10 ps and hold repair worked to 15 ps,
+which was left for routing and extraction. From r11 on the global route's
+margins are set from the corrected estimate against extraction, as below.
 
 The limits are those of the specification, and they bound the spread of the
 margined slack against sign-off. For each of the 200 worst setup endpoints at
@@ -269,8 +375,8 @@ sign-off (SS, functional mode, with OpenRCX extraction standing in for the
 sign-off's), the spread is the stage's slack less its setup margin, less the
 sign-off slack. ``scripts/own_timing.tcl`` times each stage's database with
 that stage's parasitics (placement estimate before and after the tree, the
-global route's own estimate after it), and ``scripts/own_compare.py`` forms
-the spread.
+corrected global-route estimate after it), and ``scripts/own_compare.py``
+forms the spread.
 
 Margins from the correlation data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,16 +405,64 @@ r10, with the clock wire's new resistance, gave nearly the same: placement
 window -5.5 to +12.1 ps), global route -15.0 ps (largest +9.9 ps, window
 -15.1 to -2.7 ps).
 
-The flow keeps its margins. Placement's 20 ps leaves the ideal clocks'
-optimism to the tree stage, which times the built tree and repairs it. The
-tree stage's 10 ps lies inside its window, and the 15 endpoints that it reads
-more than 10 ps optimistic keep their slack at sign-off because the global
-route repairs them again. At global route the two demands conflict: 10 ps is
-the largest optimism seen (one endpoint, a lane's ``act_index`` behind the
-high-fanout pick positions), while the limit asks for a margin of -1.2 ps or
-less. The 199 other endpoints read at least 4.8 ps less slack than sign-off.
-A negative margin would take the margin for safety away, so the global-route
-spread stays open until its estimate loses its bias.
+Placement's 20 ps leaves the ideal clocks' optimism to the tree stage, which
+times the built tree and repairs it. The tree stage's 10 ps lies inside its
+window, and the endpoints that it reads more than 10 ps optimistic keep their
+slack at sign-off because the global route repairs them again.
+
+At global route the two demands conflicted up to r10: 10 ps was the largest
+optimism seen, while the limit asked for a margin of -2.7 ps or less. With
+the corrected estimate (Global-route estimate) the window on r10 is -0.4 to
++8.5 ps. The margin is 7 ps: the largest optimism on r10 apart from the one
+``act_index`` endpoint behind the high-fanout distribution is +6.4 ps
+(``g_lane[6].u_lane.product[0][29]``), rounded up. That endpoint reads
+24.6 ps optimistic, 17.6 ps beyond the margin; the most pessimistic endpoint
+reads 16.5 ps below sign-off, 23.5 ps below the margin. Both lie inside the
+25 ps limit. The margin is above zero, so it remains a safety margin; the
+``act_index`` class is covered by the tree stage's 10 ps and by the sign-off
+alone, and its cause is given in Global-route estimate.
+
+Hold margin
+~~~~~~~~~~~
+
+The hold margin is set the same way, from the five worst hold endpoints of
+r10 at SS and at FF, timed with the global-route estimate (before and after
+the correction) and with OpenRCX, one corner loaded at a time. Each
+difference is split into the launch clock (or the input's reference clock
+pin), the data path and the capture clock:
+
+===============================================  ======  ==========  =========  ======================  ==========================================
+Endpoint (start point), r10                      Corner  Extracted   Estimate,  Corrected less          Cause
+                                                         (ps)        corrected  extracted: launch,
+                                                                     (ps)       data, capture (ps)
+===============================================  ======  ==========  =========  ======================  ==========================================
+``u_out_pack.beat_tail[0]`` SI (``scan_in[14]``)  SS      3.5         15.3       +26.7, +17.9, +32.8     the scan input's long net, 17.9 ps slower
+                                                                                                        in the estimate
+``g_lane[2].u_lane.acc[7]`` SI (``scan_in[9]``)   SS      17.7        23.1       +26.7, +13.2, +34.4     the same
+``g_lane[4].u_lane.current_prefix[41]`` SI        SS      23.9        37.3       +36.6, +0.5, +23.7      launch and capture on different branches:
+(``u_cfg.snapshot_stalls[8]``)                                                                          the estimate reads launch 12.9 ps later
+``g_requant[0].u_requant.select_scale[0]`` SI     SS      30.9        31.9       +27.4, +0.1, +26.5      none (one branch)
+``g_requant[0].u_requant.select_scale[3]`` SI     SS      32.7        32.6       +26.5, 0.0, +26.6       none
+``g_lane[4].u_lane.current_prefix[41]`` SI        FF      7.8         15.4       +21.4, +0.6, +14.3      branches, as at SS
+``u_out_pack.u_out_value.u_macro`` wd_in[58]      FF      10.2        14.7       +15.7, +2.6, +13.8      branches and 2.6 ps of data
+``u_out_pack.u_out_value.u_macro`` wd_in[57]      FF      10.8        15.8       +15.4, +3.4, +13.8      the same
+``u_out_pack.u_out_value.u_macro`` wd_in[61]      FF      11.3        16.5       +16.0, +3.0, +13.8      the same
+``g_lane[1].u_lane.current_prefix[37]`` SI        FF      11.5        14.9       +18.2, -0.2, +14.6      branches
+===============================================  ======  ==========  =========  ======================  ==========================================
+
+The estimate reads the whole clock tree 15 to 37 ps late, which cancels
+where launch and capture share a branch and leaves up to 13 ps where they do
+not; on the scan inputs its data path is slow by 13 to 18 ps. The corrected
+estimate differs from the uncorrected by less than 1 ps on these paths. The
+largest optimism is 13.5 ps at SS (``current_prefix[41]``) and 7.6 ps at FF,
+so the hold margin at global route stays 15 ps, which keeps 1.5 ps at
+sign-off in the worst case seen. 18 ps was tried on r10's tree stage with
+the corrected estimate: it found 3,872 endpoints under the margin, added
+3,652 hold buffers (+1.7% area) and took 31 minutes of repair. The repair log
+lists mostly scan links (SI pins) and short register-to-register paths, the
+kind whose launch and capture share a branch, so it was not kept. A top that times the block flat
+should expect its hold inside the block 4 to 6 ps below the block's own
+figure, which a 15 ps margin does not always leave.
 
 Causes of the differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,31 +471,26 @@ Causes of the differences
 net by net, by routed length, and splits the extra delay of the 200 worst
 sign-off paths into cell arcs and wire arcs.
 
-* Global route. The estimate ties each pin to the centre of its gcell (0.57
-  um square on this block, so a pin lies 0.29 um from it on average, about
-  0.9 um for a net of three pins), so it adds 0.10 to 0.15 fF to every signal
-  net whatever its length: 2.27 times
-  the extracted capacitance under 1 um, 1.26 times at 2 to 5 um, 0.97 at 80
-  um and above (r09). The global route's total length is 527,725 um against
-  416,483 um routed. On the 131 worst paths that are alike in both, the data
-  path runs 11.9 ps slow, 12.3 ps of it in cell arcs (the extra load) and
-  -0.4 ps in wire arcs. A per-layer table cannot take a per-net offset, and
-  the layer check holds each layer within 5% of extraction, so the bias stays
-  with the estimator. The estimate's clock latency also runs about 32 ps above
-  extraction at both ends of a path, which cancels in the slack.
+* Global route. See Global-route estimate. Before the correction the
+  estimate added 0.10 to 0.15 fF to every signal net whatever its length,
+  and on the worst paths the data path ran about 12 ps slow, nearly all in
+  cell arcs (the extra load). Its clock latency runs about 30 ps above
+  extraction at both ends of a path, which cancels in setup slack and, on
+  different branches, not in hold slack.
 * Clock tree. Up to r09 the clock wire's resistance was the mean of all clock
   nets, twice that of the long nets that carry the insertion delay, so the
   tree stage read the clock 59 ps late at SS (Wire RC table). Launch and
   capture cancel in most of it; the rest set the mean difference of -9.3 ps.
   From r10 on the clock wire takes the long nets' resistance. The data paths
   agree within 1.2 ps on average.
-* Placement. The one endpoint 263.6 ps optimistic is the input
+* Placement. The one endpoint 263.6 ps optimistic at r09 is the input
   ``s_wgt_tdata[52]`` into ``u_wgt_unpack.entry_data[1][52]``. Its data path
   takes 101.7 ps at placement and 325.6 ps at sign-off, because hold repair
   at the tree stage put two hold buffers (``hold19053``, ``hold19174``, about
   105 ps each at SS) on it to meet the input's 0 ps minimum delay at FF.
   Placement cannot see hold repair, so no margin covers this endpoint. At
   r10 no input path is among the 200 worst endpoints, and placement passes.
+
 
 Figures of the closing runs
 ---------------------------

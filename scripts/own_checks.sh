@@ -2,7 +2,8 @@
 # usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
 # commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
 # correlation ODB, stage_margins RESULTS, clock_tree RESULTS, all RESULTS,
-# bad RESULTS, and the reports clock_stages RESULTS and estimate_bias RESULTS
+# bad RESULTS, and the reports clock_stages RESULTS, estimate_bias RESULTS and
+# layer_fit RESULTS
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,7 +31,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|correlation|stage_margins|timing|extraction|clock_tree|clock_stages|net_caps|estimate_bias): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|layer_fit|correlation|stage_margins|timing|extraction|clock_tree|clock_stages|net_caps|estimate_bias): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -219,6 +220,22 @@ estimate_bias() {
     done
 }
 
+# a report on the layer table by a fit across layers (every net's wire on
+# every layer), set beside the per-net figures of the last layer_rc check
+layer_fit() {
+    local final=$1/6_final.odb stem=$extracted/6_final per_net=() layer value
+    need "$final" || return 1
+    extract "$final" || return 1
+    if [ -f "$out/logs/layer_rc.log" ]; then
+        while read -r layer value; do
+            per_net+=(--per-net "$layer=$value")
+        done < <(sed -n 's/^layer_rc: \(M[0-9]\) extracted \([0-9.]*\) fF.*/\1 \2/p' "$out/logs/layer_rc.log")
+    fi
+    local log=$out/logs/layer_fit.log
+    python3 "$scripts/own_layer_fit.py" "$stem.nets.tsv" "${per_net[@]}" > "$log" 2>&1
+    report layer_fit $? "$log"
+}
+
 # Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
 # SCE_OWN_GRT_DB.
 stage_margins() {
@@ -326,6 +343,7 @@ case $command in
     clock_tree) clock_tree "$argument" ;;
     clock_stages) clock_stages "$argument" ;;
     estimate_bias) estimate_bias "$argument" ;;
+    layer_fit) layer_fit "$argument" ;;
     all)
         slvt_share "$argument/6_final.odb"
         utilization "$argument/6_final.odb"
