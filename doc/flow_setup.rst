@@ -422,6 +422,19 @@ reads 16.5 ps below sign-off, 23.5 ps below the margin. Both lie inside the
 ``act_index`` class is covered by the tree stage's 10 ps and by the sign-off
 alone, and its cause is given in Global-route estimate.
 
+r11, the first run with the corrected estimate, gave the global route a mean
+difference of -3.8 ps (standard deviation 4.4 ps), from -18.9 to +4.2 ps, so
+its window is -20.8 to +6.1 ps, and the 7 ps margin taken from r10's data
+lies 0.9 ps above it: two endpoints lie outside, by 0.9 and 0.4 ps
+(``g_lane[3].u_lane.hold_value[2]`` and ``[4]``, both from ``acc[3]``). There
+the estimate reads the launch clock 35 ps late against 30 ps at capture, and
+the data path 15.6 ps slow over 23 cells (at GRT the worst path starts at
+``acc[0]``, at sign-off at ``acc[3]``). The tree stage (-1.0 ps mean, from -18.4 to +21.0 ps, window
+-19.0 to +21.6 ps for its 40 ps limit) and placement pass. Across r10 and r11 the largest optimism
+of the corrected estimate outside the ``act_index`` class is +6.4 ps and the
+largest pessimism -18.9 ps, so a margin of 5 or 6 ps would hold both runs;
+the margin is not changed after the closing run, and the miss stays open.
+
 Hold margin
 ~~~~~~~~~~~
 
@@ -462,7 +475,10 @@ the corrected estimate: it found 3,872 endpoints under the margin, added
 lists mostly scan links (SI pins) and short register-to-register paths, the
 kind whose launch and capture share a branch, so it was not kept. A top that times the block flat
 should expect its hold inside the block 4 to 6 ps below the block's own
-figure, which a 15 ps margin does not always leave.
+figure, which a 15 ps margin does not always leave. At r11, the first run
+with the corrected estimate at global route, the stage's hold repair found 175
+endpoints under 15 ps and added 168 hold buffers, and sign-off read +8.5 ps
+at SS (``scan_in[14]`` into ``u_out_pack.beat_tail[0]``) and +8.0 ps at FF.
 
 Causes of the differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,38 +511,48 @@ sign-off paths into cell arcs and wire arcs.
 Figures of the closing runs
 ---------------------------
 
-The closing runs are r09 and r10. Their figures are from the same commands as
-r07's. r10 differs from r09 in the clock wire's resistance alone.
+The closing runs are r09, r10 and r11, each ``make signoff`` on a clean
+checkout. r10 differs from r09 in the clock wire's resistance, r11 from r10
+in the corrected global-route estimate and its margins.
 
-==================================  =================  =======================  =======================  ====================
-Figure                              r07                r09                      r10                      Command
-==================================  =================  =======================  =======================  ====================
-layer RC error, M2 to M6            +3.7, -1.6, +0.6,  +0.5, +0.2, +1.5, +0.9,  -2.7, +0.1, +1.5, +1.6,  ``make own-checks``
-                                    +4.4, +0.1%        +0.5%                    +2.3%
-layer RC error, M7                  not measured       not measured (1 net)     not measured (1 net)     ``make own-checks``
-unassigned wire error               -5.7%              +0.7%                    +0.6%                    ``make own-checks``
-clock wire error (capacitance)      +2.3%              +2.6%                    -0.5%                    ``make own-checks``
-stage spread, placement             176.4 ps, 8 out    243.6 ps, 1 out          46.4 ps, 0 out           ``make own-checks``
-stage spread, clock tree            73.0 ps, 24 out    37.1 ps, 0 out           37.9 ps, 0 out           ``make own-checks``
-stage spread, global route          42.2 ps, 92 out    36.2 ps, 84 out          37.8 ps, 101 out         ``make own-checks``
-mean stage difference, tree and     -25.8, -24.5 ps    -19.3, -25.2 ps          -19.4, -25.0 ps          ``make own-checks``
+==================================  =======================  =======================  =======================  ====================
+Figure                              r09                      r10                      r11                      Command
+==================================  =======================  =======================  =======================  ====================
+layer RC error, M2 to M6            +0.5, +0.2, +1.5, +0.9,  -2.7, +0.1, +1.5, +1.6,  -2.1, +0.5, +1.3, +2.1,  ``make own-checks``
+                                    +0.5%                    +2.3%                    +2.2%
+layer RC error, M7                  not measured (1 net)     not measured (1 net)     not measured (1 net)     ``make own-checks``
+unassigned wire error               +0.7%                    +0.6%                    +0.5%                    ``make own-checks``
+clock wire error (capacitance)      +2.6%                    -0.5%                    -0.5%                    ``make own-checks``
+correlation, median and 95th        n/r                      4.0%, 5.1%               3.0%, 3.9%               ``make own-checks``
+percentile
+stage spread, placement             243.6 ps, 1 out          46.4 ps, 0 out           34.8 ps, 0 out           ``make own-checks``
+stage spread, clock tree            37.1 ps, 0 out           37.9 ps, 0 out           28.4 ps, 0 out           ``make own-checks``
+stage spread, global route          36.2 ps, 84 out          37.8 ps, 101 out         25.9 ps, 2 out           ``make own-checks``
+mean stage difference, tree and     -19.3, -25.2 ps          -19.4, -25.0 ps          -11.0, -10.8 ps          ``make own-checks``
 global route, margin included
-clock latency of the tree stage     n/m                +68.2 ps, +58.5 ps       +30.8 ps, +25.1 ps       ``make own-checks``
-against extraction, launch and
+clock latency of the tree stage     +68.2 ps, +58.5 ps       +30.8 ps, +25.1 ps       +26.7 ps, +26.1 ps       ``make own-checks``
+against extraction, launch and                                                                                 (stage tables)
 capture
-global-route data path against      n/m                +11.9 ps (cell arcs      +12.1 ps (cell arcs      ``make estimate-bias``
-extraction, 200 worst                                  +12.3 ps)                +12.2 ps)
-mean core_clk insertion at SS,      n/m                376.4, 317.3 ps          339.6, 315.8 ps          ``make own-checks``
+global-route data path, launch      n/m                      +15.4, +31.0, +31.4 ps   +2.9, +31.8, +30.9 ps    ``make own-checks``
+and capture clock against                                                                                      (stage tables)
+extraction, means over 200 worst
+mean core_clk insertion at SS,      376.4, 317.3 ps          339.6, 315.8 ps          339.6, 315.2 ps          ``make own-checks``
 tree stage and extracted
-routed setup at SS, hold            +11.6, +3.9 ps     +18.7 ps, +10.1 ps       +20.4 ps, +5.5 ps        ``signoff run``
-global route overflow, busiest      0, M2 33%          0, M2 34.1%              0, M2 34.0%              ``make flow-grt``
+routed setup at SS, hold at SS      +18.7, +10.1, +12.5 ps   +20.4, +5.5, +7.8 ps     +10.2, +8.5, +8.0 ps     ``signoff run``
+and FF
+hold buffers at global route        n/r                      5                        168                      ``make flow-grt``
+global route overflow, busiest      0, M2 34.1%              0, M2 34.0%              0, M2 34.0%              ``make flow-grt``
 layer
-SLVT share                          7.7%               7.4%                     7.4%                     ``make own-checks``
-==================================  =================  =======================  =======================  ====================
+SLVT share                          7.4%                     7.4%                     7.3%                     ``make own-checks``
+==================================  =======================  =======================  =======================  ====================
 
-At r10 the tree stage's clock latency lies about 30 ps above extraction at
-both ends of a path, against 60 to 70 ps at r09, and every figure of the
-clock-tree check passes. The global-route stage still misses, for the cause
-given in Stage margins. A block that takes this set-up over should expect the
-global-route estimate to read about 15 ps less slack than sign-off on its
-worst paths, and judge its global-route slack with that in mind.
+At r11 the global-route estimate's data paths lie 2.9 ps above extraction on
+the 200 worst endpoints, against 15.4 ps at r10, and its clock runs about
+31 ps late at both ends, which cancels in setup slack. Routed setup fell from
++20.4 to +10.2 ps, because the global route's repair no longer worked to a
+margin that the estimate's bias had made 25 ps in effect; hold rose from +5.5
+to +8.5 ps at SS. The stage spread misses by 0.9 ps on two endpoints (Stage
+margins). A block that takes this set-up over should expect the corrected
+global-route estimate to read its worst paths within about 5 ps of sign-off
+on average, with single paths up to 19 ps pessimistic and, on high-fanout
+distributions with weak drivers, up to 25 ps optimistic.
