@@ -6,7 +6,7 @@ inside. Its outline is estimated in Sokolovite-SCE specification, Floorplan,
 and the measured outline is given in the run records in ``runs/`` and in the
 LEF. Ports, registers and the behaviour at the ports are given in
 Sokolovite-SCE interface. The figures below name the run that measured them.
-Run r09 passes the sign-off command, but the block is not yet signed off (see
+Run r11 passes the sign-off command, but the block is not yet signed off (see
 Open items).
 
 
@@ -23,27 +23,29 @@ Each clock has its own tree inside the block. The port budgets below count from
 the mean clock arrival at the block's registers, so the chip balances its clock
 to the block's clock pin with the insertion delay of the Liberty model.
 
-==========  ======  ================  =====================  =====================
-Clock       Corner  Mean arrival at   Model insertion,       Port registers off
-                    the registers     min and max            the mean, at most
-==========  ======  ================  =====================  =====================
-core_clk    SS      295.5 ps          241.8 to 300.9 ps      23.0 ps
-core_clk    TT      222.3 ps          186.5 to 234.9 ps      22.2 ps
-core_clk    FF      181.1 ps          154.5 to 197.8 ps      21.7 ps
-cfg_clk     SS      174.2 ps          131.1 to 157.4 ps      11.7 ps
-cfg_clk     TT      127.3 ps          100.9 to 123.8 ps      11.3 ps
-cfg_clk     FF      102.0 ps          83.4 to 104.0 ps       11.0 ps
-==========  ======  ================  =====================  =====================
+==========  ======  ================  =====================
+Clock       Corner  Mean arrival at   Model insertion,
+                    the registers     min and max
+==========  ======  ================  =====================
+core_clk    SS      293.4 ps          239.5 to 300.5 ps
+core_clk    TT      220.6 ps          184.4 to 234.4 ps
+core_clk    FF      179.7 ps          152.8 to 197.4 ps
+cfg_clk     SS      173.8 ps          132.6 to 154.5 ps
+cfg_clk     TT      126.7 ps          102.0 to 119.0 ps
+cfg_clk     FF      101.2 ps          84.2 to 98.0 ps
+==========  ======  ================  =====================
 
-The mean arrival and the skew of the port registers are those of the r09
-sign-off (functional mode, after extraction). The insertion is the rising
-edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r09 timing
-models, which leave out the constraints' 5% derate. The skew of the port
-registers against the mean is held to 50 ps on ``core_clk`` and 500 ps on
-``cfg_clk``. Over every flip-flop and macro clock pin of the block, with the
-derate, ``core_clk`` arrives at 292.4 to 341.7 ps at SS (49.3 ps of skew) and
-178.4 to 216.9 ps at FF (38.6 ps), and ``cfg_clk`` at 173.0 to 197.2 ps and
-100.2 to 119.8 ps (``make own-checks``, r09). The clock gates are copied among
+The mean arrival is the r11 sign-off's (functional mode, after extraction),
+as the header of the hand-off constraints gives it. The insertion is the
+rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r11
+timing models, which leave out the constraints' 5% derate. The skew of the
+port registers against the mean is held to 50 ps on ``core_clk`` and 500 ps
+on ``cfg_clk``; the sign-off reads 24.7 ps on ``core_clk`` at SS (r11; per
+corner at r09: 23.0, 22.2 and 21.7 ps on ``core_clk``, 11.7, 11.3 and 11.0 ps
+on ``cfg_clk``). Over every flip-flop and macro clock pin of the block, with the
+derate, ``core_clk`` arrives at 289.8 to 341.1 ps at SS (51.3 ps of skew) and
+176.6 to 216.4 ps at FF (39.9 ps), and ``cfg_clk`` at 174.6 to 194.4 ps and
+101.1 to 113.5 ps (``make own-checks``, r11). The clock gates are copied among
 their registers and sit at the leaf level of the tree (Sokolovite-SCE
 specification, Clock distribution).
 
@@ -131,40 +133,40 @@ The models count every arc from the clock edge at the block's clock pin, so the
 insertion delay is inside them. A setup figure is the time before that edge by
 which an input must have arrived at its pin, a hold figure the time after it
 for which the input must stay, and an output figure the time from the edge to
-the output at 4 fF. Each figure is the worst over the bits and both edges (r09
+the output at 4 fF. Each figure is the worst over the bits and both edges (r11
 models, ``ports_*.rpt`` of the hand-off views).
 
 ===================================  ========  ======  =========  =========  =========
 Ports                                Clock     Arc     SS         TT         FF
 ===================================  ========  ======  =========  =========  =========
-``s_act_tdata``, ``tvalid``,         core_clk  setup   63.8 ps    12.1 ps    -13.0 ps
-``tlast``                                      hold    204.8 ps   156.9 ps   132.3 ps
-``s_wgt_tdata``, ``tvalid``,         core_clk  setup   56.2 ps    0.7 ps     -23.1 ps
-``tlast``                                      hold    172.2 ps   138.9 ps   123.0 ps
-``m_out_tready``                     core_clk  setup   131.4 ps   67.0 ps    33.0 ps
-                                               hold    180.1 ps   145.2 ps   126.9 ps
-``cfg_req``, ``cfg_we``,             cfg_clk   setup   543.1 ps   377.5 ps   284.8 ps
-``cfg_addr``, ``cfg_wdata``                    hold    64.8 ps    53.4 ps    48.3 ps
-``scan_in[0]`` to ``[14]``           core_clk  setup   -60.5 ps   -41.4 ps   -31.0 ps
-                                               hold    216.1 ps   157.3 ps   124.2 ps
-``scan_in[15]``                      cfg_clk   setup   -49.7 ps   -38.5 ps   -31.5 ps
-                                               hold    88.1 ps    65.5 ps    53.3 ps
-``m_out_tdata``, ``m_out_tlast``     core_clk  output  500.1 ps   363.7 ps   285.0 ps
-``m_out_tvalid``                     core_clk  output  556.4 ps   407.3 ps   322.3 ps
-``s_act_tready``                     core_clk  output  601.3 ps   437.0 ps   342.2 ps
-``s_wgt_tready``                     core_clk  output  591.3 ps   454.9 ps   376.2 ps
-``cfg_ack``, ``cfg_irq``,            cfg_clk   output  469.8 ps   340.2 ps   265.4 ps
+``s_act_tdata``, ``tvalid``,         core_clk  setup   57.5 ps    7.5 ps     -16.2 ps
+``tlast``                                      hold    208.1 ps   160.3 ps   135.5 ps
+``s_wgt_tdata``, ``tvalid``,         core_clk  setup   17.6 ps    -19.0 ps   -35.7 ps
+``tlast``                                      hold    172.2 ps   143.0 ps   127.3 ps
+``m_out_tready``                     core_clk  setup   139.0 ps   72.4 ps    36.6 ps
+                                               hold    177.3 ps   144.0 ps   126.4 ps
+``cfg_req``, ``cfg_we``,             cfg_clk   setup   553.9 ps   385.2 ps   293.7 ps
+``cfg_addr``, ``cfg_wdata``                    hold    64.1 ps    52.8 ps    49.4 ps
+``scan_in[0]`` to ``[14]``           core_clk  setup   -61.4 ps   -52.3 ps   -40.7 ps
+                                               hold    217.6 ps   158.9 ps   126.0 ps
+``scan_in[15]``                      cfg_clk   setup   -28.9 ps   -17.6 ps   -9.8 ps
+                                               hold    68.9 ps    47.2 ps    34.8 ps
+``m_out_tdata``, ``m_out_tlast``     core_clk  output  482.6 ps   351.5 ps   275.8 ps
+``m_out_tvalid``                     core_clk  output  554.7 ps   406.4 ps   321.6 ps
+``s_act_tready``                     core_clk  output  598.1 ps   434.9 ps   340.4 ps
+``s_wgt_tready``                     core_clk  output  599.7 ps   460.0 ps   378.6 ps
+``cfg_ack``, ``cfg_irq``,            cfg_clk   output  464.5 ps   336.7 ps   262.6 ps
 ``cfg_rdata``
-``scan_out[0]`` to ``[14]``          core_clk  output  658.9 ps   488.6 ps   389.4 ps
-``scan_out[15]``                     cfg_clk   output  316.0 ps   230.7 ps   181.0 ps
+``scan_out[0]`` to ``[14]``          core_clk  output  649.3 ps   479.0 ps   380.6 ps
+``scan_out[15]``                     cfg_clk   output  331.3 ps   240.9 ps   189.2 ps
 ===================================  ========  ======  =========  =========  =========
 
 The three handshake outputs that a core reset forces low (``m_out_tvalid``,
 ``s_act_tready``, ``s_wgt_tready``) take their figure from the reset
 synchronizer's release path, not from their own registers (see Clock to output
 of m_out_tvalid). The reset pins appear as setup arcs, because the block bounds
-them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -244.2
-ps to ``core_clk``, -117.3 ps to ``cfg_clk``, ``cfg_rst_n`` -142.7 ps). The
+them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -222.7
+ps to ``core_clk``, -103.8 ps to ``cfg_clk``, ``cfg_rst_n`` -143.8 ps, r11). The
 chip constrains them with a maximum delay of its own. ``scan_en`` and
 ``test_mode`` have no arc, because the functional constraints hold them at 0.
 Figures of paths that start or end at a fakeram macro rest on the macros'
@@ -178,19 +180,19 @@ the routed block with its SPEF at the same corner (``arcs_*.rpt`` of the
 hand-off views): the functional constraints with plain port delays from the
 clock edge at the pin and without drivers. The difference is the model's slack
 less the block's, so a positive difference means that the model is
-optimistic. The figures are those of the r09 models and database.
+optimistic. The figures are those of the r11 models and database.
 
 =======================================  ======================  ======================  ======================
 Ports and check                          SS                      TT                      FF
 =======================================  ======================  ======================  ======================
-data and control inputs, setup           +10.6 to +40.8 ps       +8.4 to +29.9 ps        +6.8 to +23.6 ps
-data and control inputs, hold            +10.5 to +27.1 ps       +8.5 to +19.4 ps        +6.9 to +15.1 ps
-outputs, maximum delay                   -7.7 to -5.2 ps         -5.0 to -3.6 ps         -3.5 to -2.7 ps
-outputs, minimum delay                   +12.2 to +47.2 ps       +8.7 to +27.6 ps        +6.4 to +18.4 ps
-``m_out_tvalid``, minimum delay          +122.8 ps               +88.6 ps                +67.9 ps
-``s_act_tready``, ``s_wgt_tready``,      +109.6, +76.8 ps        +74.7, +56.9 ps         +53.5, +46.2 ps
+data and control inputs, setup           +10.8 to +40.7 ps       +8.1 to +29.6 ps        +6.5 to +23.6 ps
+data and control inputs, hold            +10.4 to +26.9 ps       +8.3 to +19.4 ps        +6.7 to +15.3 ps
+outputs, maximum delay                   -7.6 to -5.5 ps         -5.0 to -3.6 ps         -3.6 to -2.7 ps
+outputs, minimum delay                   +12.4 to +48.8 ps       +8.7 to +29.7 ps        +6.4 to +19.9 ps
+``m_out_tvalid``, minimum delay          +121.1 ps               +87.7 ps                +67.1 ps
+``s_act_tready``, ``s_wgt_tready``,      +99.0, +64.9 ps         +69.7, +44.1 ps         +51.8, +34.0 ps
 minimum delay
-``core_rst_n``, ``cfg_rst_n``            +168.2, +173.0 ps       +127.7, +130.5 ps       +104.1, +105.9 ps
+``core_rst_n``, ``cfg_rst_n``            +171.4, +174.0 ps       +131.3, +131.4 ps       +107.5, +106.5 ps
 =======================================  ======================  ======================  ======================
 
 The models are written without the constraints' 5% derate on cells and nets,
@@ -200,8 +202,8 @@ the block's own data and clock paths, and read up to 41 ps of setup and 27 ps
 of hold more slack than the block at SS. The output delays take the chip's
 derate and lie within 8 ps of the block. Each output arc has one table, the
 slowest path, so the minimum delay at an output is that of the maximum. A
-receiver's hold check on a model output is therefore optimistic by 12 to 47 ps
-at SS, and by 77 to 123 ps on the three reset-gated handshake outputs. The
+receiver's hold check on a model output is therefore optimistic by 12 to 49 ps
+at SS, and by 65 to 121 ps on the three reset-gated handshake outputs. The
 reset pins' maximum delay ignores the clock latency in the block, while the
 model's setup arcs count it. Where these differences matter, the chip times
 the block from its netlist and SPEF.
@@ -221,12 +223,13 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
 ==========  ===============================================================  ======
 
 Buses are in bit order. The LEF gives the exact position of every pin. Each
-signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all (r09).
+signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all, beside the
+two supply pins (517 LEF pins at r11).
 ``make handoff`` checks that the LEF's pins have the names, directions, uses
 and layers of the routed block's (``scripts/check_lef_pins.py``).
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
-Outline), reserved for the NPU's process monitor. At r09 it spans 196.776 to
+Outline), reserved for the NPU's process monitor. At r11 it spans 196.776 to
 247.644 um in x and 0 to 51.300 um in y in the block's coordinates, to the die
 edges. The block puts no cells, macros, rows or power straps there, and its own
 wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
@@ -234,9 +237,10 @@ except the keep-out, and M6 and M7 over the whole die, so the chip may use M1
 to M5 inside the keep-out. M8 and M9 carry only the supply pins, none of which
 enters the keep-out. No pin lies along the keep-out's span of the south edge.
 
-At r09 no signal net crosses the keep-out, and no instance and no supply
-shape lies inside (``keepout.rpt`` of the hand-off views). At r07 one scan
-connection crossed it on M6 and M7.
+At r11 no instance and no supply shape lies inside (``keepout.rpt`` of the
+hand-off views), and the floorplan rule script passes the routed block's
+keep-out (``make check-floorplan-final``). At r09 no signal net crossed it; at
+r07 one scan connection crossed it on M6 and M7.
 
 
 Power
@@ -254,9 +258,9 @@ The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
 0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
 NPU's grid up to those pins adds to it, so the NPU's static budget is divided
 between the two levels. The block's share is its 21 mV a rail, and the NPU's
-grid up to the block's pins has the NPU's budget less 21 mV. At r09 the block
-uses 8.7 mV on VDD (1.2431%) and 9.63 mV on VSS (1.3751%) of its share, at the
-workload's power of 105.8 mW, about 151 mA a rail at 0.70 V. That power counts
+grid up to the block's pins has the NPU's budget less 21 mV. At r11 the block
+uses 8.7 mV on VDD (1.2431%) and 9.23 mV on VSS (1.3187%) of its share, at the
+workload's power of 105.7 mW, about 151 mA a rail at 0.70 V. That power counts
 the stated SRAM figures on top of the macros' own Liberty power, and is an
 estimate. Eight engines draw about 1.2 A a rail from the NPU's grid at the
 same workload.
@@ -280,7 +284,7 @@ Scan and test mode
 The block holds 16 scan chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``cfg_clk``, so each chain shifts on one clock and needs no lockup latch at
-chip level. At r09 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
+chip level. At r11 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
 chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
 input, so a chain of odd length delivers its input inverted. Each ``scan_in``
 and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
@@ -332,7 +336,8 @@ Hand-off views
 ``make handoff`` builds every view from the routed database of the flow
 variant ``HANDOFF_VARIANT`` (``eco`` by default) into
 ``build/handoff/VARIANT/``, and ``make signoff`` runs it after the sign-off.
-It takes about 16 minutes on 4 threads (r09): nine OpenROAD sessions,
+It took about 16 minutes on 4 threads at r09 and 20 minutes at r11, beside
+other runs: nine OpenROAD sessions,
 each timing model and each model comparison in a session of its own with only
 that corner's Liberty loaded. ``make handoff-bad`` shows the LEF pin check
 rejecting a copy with a pin on another layer, one with a pin of the other
@@ -365,8 +370,8 @@ View                  Contents
 
 The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
 and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
-``lef_pins.log``, and ``README.txt`` with the database's digest. On the r09
-database at SS the stand-alone functional constraints give the sign-off's
+``lef_pins.log``, and ``README.txt`` with the database's digest (r11:
+307d9056af81). On the r09 database at SS the stand-alone functional constraints give the sign-off's
 worst setup slack (+18.7 ps). Their worst hold slack is +10.9 ps, on the same
 path from ``scan_in[14]`` that the sign-off reads at +10.1 ps. Port slacks can
 differ a little between the two, because the source constraints choose their
@@ -472,38 +477,32 @@ tree at SS less what the faster cells gave back. At r07 the model's
 Open items
 ----------
 
-Run r09 passes the sign-off command (SIGNOFF PASS), but the block is not yet
-signed off, because three of the project's own checks (``make own-checks``)
-fail on it. They stand in ``signoff/pending``.
+Run r11 (``make signoff`` on a clean checkout of commit 823cf19) passes the
+sign-off command (SIGNOFF PASS), but the block is not yet signed off, because
+two of the project's own checks fail in the same run. They stand in
+``signoff/pending`` with their figures, causes and the attempts made.
 
-* Clock insertion after extraction lies below the range derived in
-  Sokolovite-SCE specification, Insertion delay and skew. ``core_clk``
-  arrives at 292.4 to 341.7 ps at SS (at least 300 ps) and 178.4 to 216.9 ps
-  at FF (at least 190 ps). The skews (49.3 and 38.6 ps) are within their
-  bounds, and every figure at the tree stage lies inside its range. The range
-  was derived from the placement estimate's stage delays, which run 30 to
-  50 ps slower than extraction. The timing models carry the extracted
-  insertion given in Clocks and resets.
 * M7 cannot be measured for the layer RC table. Only one net of at least
   5 um runs 90% on M7 (20 are needed), because the global router gives M7
-  0.16% of its capacity. M2 to M6 and both unassigned-wire values lie within
+  0.18% of its capacity. M2 to M6 and both unassigned-wire values lie within
   5% of extraction (Sokolovite-SCE flow set-up, Wire RC table).
-* The stage margins miss at placement, where one of the 200 worst endpoints
-  lies outside 60 ps (243.6 ps, not traced), and at global route, where 84
-  lie outside 25 ps. The global-route estimate lies about 15 ps below
-  extraction on these endpoints, and the flow's 10 ps margin adds to that
-  (Sokolovite-SCE flow set-up, Stage margins).
+* The global-route stage's spread against sign-off is 25.9 ps on two of the
+  200 worst endpoints, against a 25 ps limit (Sokolovite-SCE flow set-up,
+  Stage margins). Placement and the tree stage pass.
 
 These items remain for integration:
 
-* The hand-off views are built from r09's database of the flow variant
+* The hand-off views are built from r11's database of the flow variant
   ``eco``, which the ECO stage passed on unchanged because extraction found
   no slew or capacitance miss. ``README.txt`` of the hand-off views gives its
   digest.
+* Hold inside the block is +8.5 ps at SS and +8.0 ps at FF (r11). A top that
+  times the block flat may read 4 to 6 ps less, which leaves little; the
+  paths are a scan input and a scan link across clock branches.
 * The models' arcs of the three reset-gated handshake outputs come from the
-  reset release path (Clock to output of m_out_tvalid). At r09 this makes a
-  receiver's hold check on the model optimistic at SS by 122.8 ps on
-  ``m_out_tvalid``, 109.6 ps on ``s_act_tready`` and 76.8 ps on
+  reset release path (Clock to output of m_out_tvalid). At r11 this makes a
+  receiver's hold check on the model optimistic at SS by 121.1 ps on
+  ``m_out_tvalid``, 99.0 ps on ``s_act_tready`` and 64.9 ps on
   ``s_wgt_tready``. A false path from the reset synchronizer's release to
   those outputs, with its reason, would need a model writer that honours it,
   and is not made.
@@ -513,16 +512,14 @@ These items remain for integration:
   own supply pins are the M9 straps.
 * Figures through the fakeram macros, and the macros' power, rest on their
   typical-only views and the stated SRAM figures, and are estimates.
-* The bench drives ``cfg_clk`` at one fixed phase to ``core_clk``, so the
-  crossings are not tried at other phases.
 * In test mode the control logic reads the core-reset pin directly, so a core
-  reset pulse there that spans no ``cfg_clk`` edge leaves the core refusing
-  starts until its next reset. The specification does not state this.
+  reset pulse there must span a ``cfg_clk`` edge (Sokolovite-SCE
+  specification).
 * The activation and weight inputs take one beat a cycle plus one idle cycle a
   chunk, and the output streamer needs 10 to 15 cycles for a dense 32-value
   chunk, a thin margin against a 1x1 single-chunk layer's 16-cycle pixel.
 * The scan shift simulation checks each chain's continuity, length and
   inversion, not the order of its flip-flops, and has no timing.
 
-The fourth row of ``signoff/pending``, the size limit of the lock, concerns
+The third row of ``signoff/pending``, the size limit of the lock, concerns
 the synthesized netlist and not the hand-off views.
