@@ -265,8 +265,8 @@ Five worst hold endpoints (SS and FF, ``hold.rpt``):
 Own checks
 ----------
 
-From ``make signoff`` of this run (``make own-checks`` and the other targets
-at commit 823cf19, on the ``eco`` variant):
+From ``make signoff`` of this run (``make own-checks`` at commit 823cf19, on
+the ``eco`` variant):
 
 .. code-block:: text
 
@@ -288,16 +288,16 @@ at commit 823cf19, on the ``eco`` variant):
    PASS clock_tree core_clk SS within 250 to 410 ps insertion and 100 ps skew
    PASS clock_tree cfg_clk SS within 150 to 230 ps insertion and 60 ps skew
 
-The own checks above ran from the same checkout (commit 823cf19) on this
-run's database while ``make signoff`` was in its sign-off step, with their
-output in a folder of their own; ``make signoff`` then runs the same targets
-itself. The floorplan and scan rules (``check-floorplan-final``: every rule
-passes, and ``check-floorplan-chain-bad``: "chain 13 breaks after 348
-flip-flops", rejected as expected) and the scan shift simulation
-(``scan-shift``: all 16 chains pass, 8,823 scan flip-flops, ``scan_en``
-changed 9.8 ns before the next edge; ``scan-shift-bad``: the late
-``scan_en``, the cut chain, the crossed SI and the wrong length rejected)
-passed on this database as well.
+``make signoff`` took 14,274 s and exited 2, on ``own-checks`` alone (M7 and
+the global-route spread above). Every other target passed: the hand-off
+(517 LEF pins agree), ``check-floorplan-final`` (every rule),
+``check-floorplan-chain-bad`` ("chain 13 breaks after 348 flip-flops",
+rejected), ``scan-shift`` (all 16 chains, 8,823 scan flip-flops, ``scan_en``
+changed 9.8 ns before the next edge), ``scan-shift-bad`` (late ``scan_en``,
+cut chain, crossed SI and wrong length rejected), ``own-checks-bad`` (six of
+six rejected), ``xcheck`` and ``xcheck-bad``. The same own checks, run from
+the same checkout on this database into a folder of their own while the
+sign-off step ran, gave the same figures.
 
 Clock insertion at SS: ``core_clk`` 313.5 to 381.9 ps (skew 68.5 ps) at the
 tree stage and 289.8 to 341.1 ps (skew 51.3 ps) extracted; ``cfg_clk`` 186.3
