@@ -1,6 +1,6 @@
 # Sokolovite-SCE
 
-**Not signed off.** Run r11 (`make signoff` on a clean checkout of commit 823cf19) gives SIGNOFF PASS at sce, but two of the project's own checks, run from the same checkout on its database, fail: M7 of the layer RC table carries too little wire to measure (one net), and the global-route stage spread lies 0.9 ps over its 25 ps limit on 2 of the 200 worst endpoints. Release 1.2 is commit bafa649, on the r11 database. The open items are listed below and in `signoff/pending`.
+**Not signed off.** Run r11 (`make signoff` on a clean checkout of commit 823cf19) gives SIGNOFF PASS at sce, but two of the project's own checks fail in that same run: M7 of the layer RC table carries too little wire to measure (one net), and the global-route stage spread lies 0.9 ps over its 25 ps limit on 2 of the 200 worst endpoints. Release 1.2 is commit bafa649, on the r11 database. The open items are listed below and in `signoff/pending`.
 
 The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activations and weights arrive on 128-bit AXI4-Stream ports as 32-channel chunks, each an occupancy mask followed by the nonzero values. Eight lanes AND the two masks, locate every matched pair by prefix counts and multiply two pairs a cycle into saturating 24-bit accumulators, so the engine peaks at 16 matched multiply-accumulates a cycle. Two requantizers, ReLU and a magnitude threshold produce the output chunks, which leave on a third stream. The block is implemented flat on ASAP7 at 1.0 GHz with 17 fakeram macros, through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree, scan, repair and report hooks.
 
@@ -11,7 +11,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (r10's record compared) | r11, 823cf19 |
-| Project checks, same checkout and database | all pass | all pass but two: layer RC of M7 (1 net) and the global-route stage spread (25.9 ps on 2 of 200 endpoints) | r11, 823cf19 |
+| Project checks in the same run | all pass | all pass but two: layer RC of M7 (1 net) and the global-route stage spread (25.9 ps on 2 of 200 endpoints) | r11, 823cf19 |
 | Matched MACs a cycle, workload | at least 15.5 | 16.00 | r11, 823cf19 |
 | Setup at SS, func, 1000 ps | slack >= 0 after extraction | +10.2 ps, TNS 0; both modes pass at SS, TT and FF | r11, 823cf19 |
 | Hold at SS and FF | slack >= 0 | +8.5 ps at SS (a scan input), +8.0 ps at FF (a scan link) | r11, 823cf19 |
