@@ -155,11 +155,12 @@ check-floorplan-chain-bad:
 		echo "check-floorplan-chain-bad: the chain rule passed a broken chain"; exit 1; \
 	fi
 
-# hand-off views of the routed block in build/handoff/, and the pin check's
-# rejection of bad copies of the abstract
-.PHONY: handoff handoff-bad
+# hand-off views of the routed block in build/handoff/, the rejection of bad
+# abstracts and models, and the two-engine timing (not run by make signoff)
+.PHONY: handoff handoff-bad two-engines
 handoff: flow-handoff
 handoff-bad: flow-handoff-bad
+two-engines: flow-two-engines
 
 # the level from a clean checkout: the flow to GDS and its slew repair, the
 # sign-off run, the hand-off views and the project's own checks on the result
@@ -167,7 +168,7 @@ signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
-	for target in check-floorplan-final check-floorplan-chain-bad scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
+	for target in handoff-bad check-floorplan-final check-floorplan-chain-bad scan-shift scan-shift-bad own-checks own-checks-bad xcheck xcheck-bad; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -932,7 +932,8 @@ is checked in CI together with the mutant draw.
 Two changes have been made since, each for a failing case of the design review
 (Sokolovite-SCE design review, rows 14 and 16): the stream flush
 (CONTROL.FLUSH) and the synchronizer on the core reset flag, with the core's
-wait for the flag's release. No run record implements them yet.
+wait for the flag's release. Run r07 (commit cbf053b) is the first to
+implement them, and every run from r07 on includes them.
 
 
 Test cases

@@ -1,50 +1,117 @@
-# worst setup and hold slack at each port, for the comparison of the timing
-# model with the block
-proc write_port_slacks {file} {
-    set table [open $file w]
-    puts $table "port\tdirection\tmax\tmin"
-    set clock_ports {}
+# port checks of the routed block, its characterization and its timing models
+
+# The stand-alone constraints with plain port delays from the clock edge at the
+# pin and without drivers, so that the block and its models see the same
+# inputs. The reset pins' hold exception becomes a minimum delay of 0 from the
+# pin, with the clock latency counted, so that their removal checks and early
+# arcs are timed as well. For the characterization (zeroed) the port delays
+# and the clock uncertainty are set to 0 and the loads are left to the caller.
+proc write_derived_sdc {source target zeroed} {
+    set input [open $source]
+    set text [string map [list "\\\n" " "] [read $input]]
+    close $input
+    set output [open $target w]
+    foreach line [split $text \n] {
+        if {[string match set_driving_cell* $line]} continue
+        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+        if {[regexp {^set_false_path -hold\s+-from (.*)$} $line -> from] && [string match *get_ports* $from]} {
+            set line "set_min_delay -from $from 0"
+        }
+        if {$zeroed} {
+            if {[regexp {^set_(clock_uncertainty|load) } $line]} continue
+            regsub {^(set_(?:input|output)_delay) \S+} $line {\1 0} line
+        }
+        puts $output $line
+    }
+    close $output
+}
+
+proc clock_ports {} {
+    set ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
+            lappend ports [get_full_name $source]
         }
     }
-    foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
-        if {$port in $clock_ports} continue
-        set object [get_ports $port]
-        set direction [get_property $object direction]
-        set row [list $port $direction]
+    return $ports
+}
+
+proc data_ports {} {
+    set clocks [clock_ports]
+    return [lsort [lmap port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clocks} continue
+        set name
+    }]]
+}
+
+# The far end of a path: the capture clock's port at an input, and at an output
+# the port that the path starts from.
+proc far_end {end direction} {
+    if {$direction eq "input"} {
+        return [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+    }
+    return [get_full_name [lindex [[$end path] pins] end]]
+}
+
+# A clock gate's enable is checked as a flip-flop's data input is.
+proc check_name {end} {
+    return [string map {"clock gating " ""} [$end check_role]]
+}
+
+# worst path of each path group through a port, for one edge at the port
+proc port_ends {port direction side edge} {
+    set object [get_ports $port]
+    if {$direction eq "input"} {
+        return [find_timing_paths -${edge}_from $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    }
+    return [find_timing_paths -${edge}_to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+}
+
+# Rows of port, direction, edge, check, far end and worst slack. Ends that
+# reach an output from an input are listed at the output alone.
+proc port_check_rows {} {
+    set rows {}
+    foreach port [data_ports] {
+        set direction [get_property [get_ports $port] direction]
         foreach side {max min} {
-            if {$direction eq "input"} {
-                set ends [find_timing_paths -from $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-            } else {
-                set ends [find_timing_paths -to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-            }
-            set slack "-"
-            foreach end $ends {
-                set value [sta::time_sta_ui [$end slack]]
-                if {$slack eq "-" || $value < $slack} {
-                    set slack [format %.2f $value]
+            foreach edge {rise fall} {
+                set worst {}
+                foreach end [port_ends $port $direction $side $edge] {
+                    set role [check_name $end]
+                    if {$direction eq "input" && [string match output* $role]} continue
+                    set key [list $role [far_end $end $direction]]
+                    set slack [sta::time_sta_ui [$end slack]]
+                    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                        dict set worst $key $slack
+                    }
+                }
+                dict for {key slack} $worst {
+                    lappend rows [list $port $direction $edge {*}$key [format %.2f $slack]]
                 }
             }
-            lappend row $slack
         }
+    }
+    return $rows
+}
+
+# earliest and latest clock arrival at the flip-flops and macros, derate included
+proc register_insertion {clock} {
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match ICG* [[[$pin instance] cell] name]]} continue
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+proc write_rows {file header rows} {
+    set table [open $file w]
+    puts $table [join $header \t]
+    foreach row $rows {
         puts $table [join $row \t]
     }
     close $table
-}
-
-# The stand-alone constraints with plain port delays from the clock edge at the
-# pin and without drivers, so that the block and its model see the same inputs.
-proc read_comparison_sdc {source target} {
-    set input [open $source]
-    set output [open $target w]
-    foreach line [split [read $input] \n] {
-        if {[string match set_driving_cell* $line]} continue
-        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
-        puts $output $line
-    }
-    close $input
-    close $output
-    read_sdc $target
 }

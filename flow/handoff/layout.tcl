@@ -38,9 +38,9 @@ lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
 
 # abstract
 # The tool covers each used layer with one rectangle over the whole die. The
-# obstructions are redrawn for the signal layers only, with the keep-out left
-# open where the block does not route, and the M8 straps join the M9 supply
-# pins, so the chip can land its grid on either layer.
+# obstructions are redrawn for the signal layers, with the keep-out left open
+# where the block does not route, and the M8 straps below the M9 supply pins
+# are given as obstructions, so that the chip routes nothing over them.
 write_abstract_lef -bloat_occupied_layers $work/abstract.lef
 set source [open $work/abstract.lef]
 set lines [split [read $source] \n]
@@ -57,21 +57,21 @@ foreach layer [$tech getLayers] {
         lappend obstructions [rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     }
 }
-lappend obstructions "  END"
-
-proc supply_straps {net_name top_signal} {
-    set shapes {}
-    set net [[ord::get_db_block] findNet $net_name]
-    foreach swire [$net getSWires] {
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
             set layer [$box getTechLayer]
             if {[$layer getRoutingLevel] <= $top_signal || [$layer getName] eq "M9"} continue
-            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend straps [$layer getName] [rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    return [lsort -index 0 $shapes]
 }
+dict for {layer shapes} $straps {
+    lappend obstructions "    LAYER $layer ;" {*}[lsort -unique $shapes]
+}
+lappend obstructions "  END"
 
 set lef [open $out/sce.lef w]
 set pin ""
@@ -91,17 +91,6 @@ foreach line $lines {
             set in_obstructions 0
         }
         continue
-    }
-    if {$line eq "    END" && $pin in {VDD VSS}} {
-        set layer ""
-        foreach shape [supply_straps $pin $top_signal] {
-            lassign $shape name x0 y0 x1 y1
-            if {$name ne $layer} {
-                puts $lef "      LAYER $name ;"
-                set layer $name
-            }
-            puts $lef [rect $x0 $y0 $x1 $y1]
-        }
     }
     puts $lef $line
 }

@@ -38,10 +38,15 @@ def main():
         "their abstract (LEF), so their layout is not in this file and must be merged from the "
         "memory's own GDS.",
         "sce.lef           abstract: pins with their layers, obstructions on M1 to M7 with the "
-        "keep-out open on the layers that the block does not route there, supply pins on M8 and M9",
-        "sce_ss.lib        timing model at SS (0.63 V, 100 C), one session for the corner",
-        "sce_tt.lib        timing model at TT",
-        "sce_ff.lib        timing model at FF",
+        "keep-out open on the layers that the block does not route there, the M8 straps as obstructions, "
+        "supply pins on M9 (the routed block's own)",
+        "sce_ss_early.lib  timing model at SS (0.63 V, 100 C), functional mode, early delays; load it "
+        "with read_liberty -min",
+        "sce_ss_late.lib   the same with the late delays; load it with read_liberty -max. Both carry the "
+        "block's checks, and the chip puts its 5% derate on their delays only",
+        "sce_tt_*.lib      the pair at TT (0.7 V, 25 C)",
+        "sce_ff_*.lib      the pair at FF (0.77 V, 0 C)",
+        "sce_shift_*.lib   the three pairs in scan shift mode",
         "sce.v             netlist without physical cells (fill, tap, decap)",
         "sce_physical.v    netlist with every cell and the supply connections",
         "sce.spef          parasitics from the flow's OpenRCX extraction, one rule set for all corners",
@@ -49,8 +54,8 @@ def main():
         "sce_shift.sdc     scan shift mode, every figure written out",
         "scan_chains.rpt   scan chains in shift order, traced on the routed netlist",
         "clocks_*.rpt      clock insertion and skew at each corner",
-        "ports_*.rpt       port arcs of each timing model by port group",
-        "arcs_*.rpt        port slack of each timing model against the routed block",
+        "ports_*.rpt       port arcs of each pair of models by port group",
+        "arcs_*.rpt        port slacks of each pair of models against the routed block's, by mode and corner",
         "keepout.rpt       what crosses the keep-out",
         "lef_pins.log      the abstract's pins against the routed block's",
         "",

@@ -1,31 +1,32 @@
-# One corner a session: with several corners loaded, write_timing_model gives
-# every view the slow corner's delays.
+# One corner and one mode a session. The block is timed at its ports under the
+# comparison constraints, which its models are timed under as well.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set name [dict get {slow ss typical tt fast ff} $corner]
+set mode $::env(SCE_HANDOFF_MODE)
 set out $::env(SCE_HANDOFF_DIR)
 set work $out/work
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# block timing at the ports under the comparison constraints
-# The model is written under the same constraints. It takes no figure from the
-# port delays, and the ports' driving cell, which it would count into every arc
-# from an input, clock ports included, is left out.
 source $::env(SCE_FLOW_DIR)/handoff/arcs.tcl
 set ::clock_tree_built 1
-read_comparison_sdc $out/sce_func.sdc $work/compare_$name.sdc
-write_port_slacks $work/block_$name.tsv
-
-# The model counts the source latency into its arcs, so it is held at zero.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sce_$name $out/sce_$name.lib
+write_derived_sdc $out/sce_$mode.sdc $work/compare_${mode}_$name.sdc 0
+read_sdc $work/compare_${mode}_$name.sdc
+set rows [port_check_rows]
+foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    lassign [register_insertion $clock] early late
+    lappend rows [list $port input rise "insertion min" $port $early] [list $port input rise "insertion max" $port $late]
+}
+write_rows $work/block_${mode}_$name.tsv {port direction edge check far_end slack} $rows
 
 # clock insertion and skew at the registers
-report_clock_latency -include_internal_latency -digits 1 > $out/clocks_$name.rpt
-report_clock_skew -setup -digits 1 >> $out/clocks_$name.rpt
-report_clock_skew -hold -digits 1 >> $out/clocks_$name.rpt
-
-puts "views: sce_$name.lib written"
+if {$mode eq "func"} {
+    report_clock_latency -include_internal_latency -digits 1 > $out/clocks_$name.rpt
+    report_clock_skew -setup -digits 1 >> $out/clocks_$name.rpt
+    report_clock_skew -hold -digits 1 >> $out/clocks_$name.rpt
+}
+puts "views: block timed at its ports in $mode mode at [string toupper $name]"
