@@ -46,10 +46,16 @@ proc data_ports {} {
 }
 
 # The far end of a path: the capture clock's port at an input, and at an output
-# the port that the path starts from.
+# the port that the path starts from. A bound from a reset pin can also end at
+# a pin that no clock reaches, where test_mode blocks the synchronizer bypass,
+# and has no far end.
 proc far_end {end direction} {
     if {$direction eq "input"} {
-        return [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+        set clock [$end target_clk]
+        if {$clock eq "NULL"} {
+            return ""
+        }
+        return [get_full_name [lindex [get_property $clock sources] 0]]
     }
     return [get_full_name [lindex [[$end path] pins] end]]
 }
@@ -59,13 +65,18 @@ proc check_name {end} {
     return [string map {"clock gating " ""} [$end check_role]]
 }
 
-# worst path of each path group through a port, for one edge at the port
+# Worst path to each endpoint of a port, for one edge at the port. A group
+# can hold several checks and clocks (path delay bounds), so its worst path
+# alone would hide the others. A model's pin is one endpoint with a check for
+# each clock, so the models' top level asks for more paths an endpoint.
+set ends_per_endpoint 1
 proc port_ends {port direction side edge} {
     set object [get_ports $port]
+    set counts [list -group_path_count 1000000 -endpoint_path_count $::ends_per_endpoint]
     if {$direction eq "input"} {
-        return [find_timing_paths -${edge}_from $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        return [find_timing_paths -${edge}_from $object -path_delay $side {*}$counts]
     }
-    return [find_timing_paths -${edge}_to $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    return [find_timing_paths -${edge}_to $object -path_delay $side {*}$counts]
 }
 
 # Rows of port, direction, edge, check, far end and worst slack. Ends that
@@ -80,7 +91,12 @@ proc port_check_rows {} {
                 foreach end [port_ends $port $direction $side $edge] {
                     set role [check_name $end]
                     if {$direction eq "input" && [string match output* $role]} continue
-                    set key [list $role [far_end $end $direction]]
+                    set far [far_end $end $direction]
+                    if {$far eq ""} {
+                        set role "unclocked $role"
+                        set far [get_full_name [$end pin]]
+                    }
+                    set key [list $role $far]
                     set slack [sta::time_sta_ui [$end slack]]
                     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
                         dict set worst $key $slack

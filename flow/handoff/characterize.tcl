@@ -110,20 +110,33 @@ proc measure {rows_name point inputs outputs} {
                         continue
                     }
                     set found {}
+                    set unclocked 0
                     foreach end [port_ends $port $direction $side $edge] {
                         if {$direction eq "input" && [string match output* [$end check_role]]} continue
-                        lappend found [list $end [end_row $end $port $direction $side $edge $point]]
+                        if {$direction eq "input" && [far_end $end input] eq ""} {
+                            incr unclocked
+                            continue
+                        }
+                        set row [end_row $end $port $direction $side $edge $point]
+                        set group [lrange $row 3 4]
+                        set value [lindex $row 8]
+                        if {$direction eq "output" && $side eq "min"} {
+                            set value [expr {-$value}]
+                        }
+                        if {![dict exists $found $group] || $value > [lindex [dict get $found $group] 0]} {
+                            dict set found $group [list $value $row $end]
+                        }
                     }
-                    foreach entry $found {
+                    dict for {group entry} $found {
                         lappend rows [lindex $entry 1]
                     }
-                    if {$::templates_ready} continue
-                    if {$found eq {}} {
+                    if {$::templates_ready || $unclocked} continue
+                    if {[dict size $found] == 0} {
                         dict set ::templates $key {}
                         continue
                     }
-                    if {[llength $found] != 1} continue
-                    lassign [lindex $found 0] end row
+                    if {[dict size $found] != 1} continue
+                    lassign [lindex [dict values $found] 0] value row end
                     set template [list $row [offset $end $direction $side]]
                     set check [slack_row $template $direction $side $edge $point]
                     if {abs([lindex $check 8] - [lindex $row 8]) > 0.01} {
@@ -137,6 +150,15 @@ proc measure {rows_name point inputs outputs} {
     set ::templates_ready 1
 }
 
+# A net's reduced parasitics keep the port load that they were made with, so
+# the parasitics are read again after every change of the load.
+proc set_load_and_time {load outputs} {
+    set_load $load [get_ports $outputs]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set ends [find_timing_paths -path_delay min_max]
+    unset ends
+}
+
 set rows {}
 set templates {}
 set templates_ready 0
@@ -144,7 +166,7 @@ foreach clock_transition $clock_transitions {
     set_input_transition $clock_transition [get_ports $clocks]
     foreach input_transition $input_transitions load $output_loads {
         set_input_transition $input_transition [get_ports $inputs]
-        set_load $load [get_ports $outputs]
+        set_load_and_time $load $outputs
         measure rows [list $clock_transition $input_transition $load] $inputs $outputs
     }
     foreach clock [all_clocks] {
@@ -169,8 +191,8 @@ foreach port [concat $clocks $inputs] {
 # model of make handoff-bad.
 set_input_transition [lindex $clock_transitions 0] [get_ports $clocks]
 set_input_transition [lindex $input_transitions 0] [get_ports $inputs]
-set_load [lindex $output_loads 0] [get_ports $outputs]
 unset_timing_derate
+set_load_and_time [lindex $output_loads 0] $outputs
 set sweep {}
 measure sweep [list [lindex $clock_transitions 0] [lindex $input_transitions 0] [lindex $output_loads 0]] $inputs {}
 foreach row $sweep {

@@ -8,7 +8,8 @@ difference is the model's slack less the block's, so a positive difference is
 optimism. For the clock insertion it is the block's latest arrival less the
 model's maximum, and the model's minimum less the block's earliest arrival.
 Exits 1 if a difference lies outside the bounds or a check is timed on one
-side only.
+side only. Bounds of the block that end at a pin with no clock are listed
+apart, because a model has no arc for them.
 """
 
 import collections
@@ -44,6 +45,7 @@ def main():
     block_path, model_path, label, report_path = sys.argv[1:5]
     block = read(block_path)
     model = read(model_path)
+    unclocked = sorted((key, block.pop(key)) for key in list(block) if key[3].startswith("unclocked"))
 
     groups = collections.defaultdict(list)
     outside = []
@@ -73,6 +75,8 @@ def main():
     for value, port, edge, check, far_end, ours, theirs in sorted(outside, reverse=True):
         lines.append(f"  {port} {edge} {check} {far_end}: block {ours:.1f}, model {theirs:.1f}, {value:+.1f}")
     lines += ["", f"timed on one side only: {len(one_side)}"] + [f"  {line}" for line in one_side]
+    lines += ["", f"bounds of the block that end at a pin no clock reaches, which no model arc carries: {len(unclocked)}"]
+    lines += [f"  {' '.join(key)}: block {slack:.1f}" for key, slack in unclocked]
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
 

@@ -57,8 +57,11 @@ flow-handoff:
 	$(call handoff_jobs,model,model.tcl)
 	@failed=0; \
 	for job in $(HANDOFF_JOBS); do \
-		python3 $(FLOW_DIR)/handoff/compare_arcs.py $(HANDOFF_DIR)/work/block_$$job.tsv \
-			$(HANDOFF_DIR)/work/model_$$job.tsv "$${job%_*} $${job#*_}" $(HANDOFF_DIR)/arcs_$$job.rpt || failed=1; \
+		for condition in "" _driven; do \
+			python3 $(FLOW_DIR)/handoff/compare_arcs.py $(HANDOFF_DIR)/work/block_$$job$$condition.tsv \
+				$(HANDOFF_DIR)/work/model_$$job$$condition.tsv "$${job%_*} $${job#*_}$${condition:+, driven}" \
+				$(HANDOFF_DIR)/arcs_$$job$$condition.rpt || failed=1; \
+		done; \
 	done; \
 	test $$failed = 0 || echo "handoff: a model lies outside its bounds, see arcs_*.rpt"
 	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/sce.gds
@@ -68,8 +71,8 @@ flow-handoff:
 	status=$$?; cat $(HANDOFF_DIR)/lef_pins.log; exit $$status
 	@python3 $(FLOW_DIR)/handoff/manifest.py $(HANDOFF_RESULTS) $(HANDOFF_DIR)
 	@failed=0; \
-	for job in $(HANDOFF_JOBS); do \
-		grep -q '^outside the bounds: 0$$' $(HANDOFF_DIR)/arcs_$$job.rpt && grep -q '^timed on one side only: 0$$' $(HANDOFF_DIR)/arcs_$$job.rpt || failed=1; \
+	for report in $(HANDOFF_DIR)/arcs_*.rpt; do \
+		grep -q '^outside the bounds: 0$$' $$report && grep -q '^timed on one side only: 0$$' $$report || failed=1; \
 	done; \
 	test $$failed = 0 || { echo "handoff: views in $(HANDOFF_DIR), with models outside their bounds"; exit 1; }
 	@echo "handoff: views in $(HANDOFF_DIR)"

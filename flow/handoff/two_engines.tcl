@@ -43,12 +43,12 @@ for {set stage 0} {$stage < $chain} {incr stage} {
 puts $top "  wire slice_clk;"
 puts $top "  BUFx16f_ASAP7_75t_R clock_driver (.A(clock_chain\[$chain\]), .Y(slice_clk));"
 for {set bit 0} {$bit < 128} {incr bit} {
-    puts $top "  DFFHQx4_ASAP7_75t_R slice_tdata_$bit (.CLK(slice_clk), .D(link_tdata\[$bit\]), .Q(slice_tdata\[$bit\]));"
+    puts $top "  DFFHQx4_ASAP7_75t_R slice_register_tdata_$bit (.CLK(slice_clk), .D(link_tdata\[$bit\]), .Q(slice_tdata\[$bit\]));"
 }
 foreach signal {tvalid tlast} {
-    puts $top "  DFFHQx4_ASAP7_75t_R slice_$signal (.CLK(slice_clk), .D(link_$signal), .Q(slice_$signal));"
+    puts $top "  DFFHQx4_ASAP7_75t_R slice_register_$signal (.CLK(slice_clk), .D(link_$signal), .Q(slice_$signal));"
 }
-puts $top "  DFFHQx4_ASAP7_75t_R slice_tready (.CLK(slice_clk), .D(link_tready), .Q(slice_tready));"
+puts $top "  DFFHQx4_ASAP7_75t_R slice_register_tready (.CLK(slice_clk), .D(link_tready), .Q(slice_tready));"
 foreach engine {0 1} {
     if {$engine == 0} {
         set stream ".s_act_tdata(s_act_tdata), .s_act_tvalid(s_act_tvalid), .s_act_tlast(s_act_tlast), .s_act_tready(s_act_tready),"
@@ -71,10 +71,28 @@ close $top
 
 read_verilog $work/pair.v
 link_design sce_pair
+
+# The nets that drive the engines' clock and link inputs get the block's RC
+# of those ports from pair_spef.py, because an instance's SPEF covers only the
+# nets that it drives itself.
 if {$view eq "netlists"} {
     foreach engine {0 1} {
         read_spef -path engine_$engine $out/sce.spef
     }
+    set connections [open $work/connections_$name.txt w]
+    foreach engine {0 1} {
+        puts $connections "engine_$engine core_clk core_clk core_clk[expr {$engine == 0 ? { clock_buffer_0:A} : {}}]"
+    }
+    for {set bit 0} {$bit < 128} {incr bit} {
+        puts $connections "engine_1 s_act_tdata\[$bit\] slice_tdata\[$bit\] slice_register_tdata_$bit:Q"
+    }
+    foreach signal {tvalid tlast} {
+        puts $connections "engine_1 s_act_$signal slice_$signal slice_register_$signal:Q"
+    }
+    puts $connections "engine_0 m_out_tready slice_tready slice_register_tready:Q"
+    close $connections
+    exec python3 $::env(SCE_FLOW_DIR)/handoff/pair_spef.py $work/connections_$name.txt $out/sce.spef $work/pair_$name.spef
+    read_spef $work/pair_$name.spef
 }
 
 # constraints
@@ -99,12 +117,12 @@ if {$view eq "netlists"} {
 }
 
 # links
-set registers [get_cells {slice_tdata_* slice_tvalid slice_tlast}]
+set registers [get_cells {slice_register_tdata_* slice_register_tvalid slice_register_tlast}]
 set links [list \
     "engine_0 m_out to the slice" [list -through [get_pins {engine_0/m_out_tdata[*] engine_0/m_out_tvalid engine_0/m_out_tlast}] -to $registers] \
     "slice to engine_1 s_act" [list -from $registers -through [get_pins {engine_1/s_act_tdata[*] engine_1/s_act_tvalid engine_1/s_act_tlast}]] \
-    "engine_1 s_act_tready to the slice" [list -through [get_pins engine_1/s_act_tready] -to [get_cells slice_tready]] \
-    "slice to engine_0 m_out_tready" [list -from [get_cells slice_tready] -through [get_pins engine_0/m_out_tready]]]
+    "engine_1 s_act_tready to the slice" [list -through [get_pins engine_1/s_act_tready] -to [get_cells slice_register_tready]] \
+    "slice to engine_0 m_out_tready" [list -from [get_cells slice_register_tready] -through [get_pins engine_0/m_out_tready]]]
 set table [open $work/pair_${view}_$name.tsv w]
 puts $table "link\tcheck\tslack\tendpoint"
 foreach {link selection} $links {
