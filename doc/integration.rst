@@ -225,8 +225,11 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
 Buses are in bit order. The LEF gives the exact position of every pin. Each
 signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all, beside the
 two supply pins (517 LEF pins at r11).
-``make handoff`` checks that the LEF's pins have the names, directions, uses
-and layers of the routed block's (``scripts/check_lef_pins.py``).
+``make handoff`` checks that every LEF pin, the supply pins included, has the
+name, direction, use, layers and shapes of the routed block's DEF pin
+(``scripts/check_lef_pins.py``), and ``make handoff-bad`` shows the check
+rejecting a pin on another layer, a pin of the other direction, a pin left out
+and supply pins moved to M8.
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
 Outline), reserved for the NPU's process monitor. At r11 it spans 196.776 to
@@ -234,8 +237,9 @@ Outline), reserved for the NPU's process monitor. At r11 it spans 196.776 to
 edges. The block puts no cells, macros, rows or power straps there, and its own
 wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
 except the keep-out, and M6 and M7 over the whole die, so the chip may use M1
-to M5 inside the keep-out. M8 and M9 carry only the supply pins, none of which
-enters the keep-out. No pin lies along the keep-out's span of the south edge.
+to M5 inside the keep-out. M8 carries the block's straps, which the LEF gives as
+obstructions, and M9 the supply pins. Neither enters the keep-out. No pin lies
+along the keep-out's span of the south edge.
 
 At r11 no instance and no supply shape lies inside (``keepout.rpt`` of the
 hand-off views), and the floorplan rule script passes the routed block's
@@ -247,12 +251,14 @@ Power
 -----
 
 The supply pins, VDD and VSS, are the block's M9 straps: twelve of each,
-1.6 um wide at a 20 um pitch, running north to south. The two straps of each net
-over the keep-out's span start 1 um north of it. The LEF also gives the M8 straps
-(eight of each net, 1.6 um wide at a 20 um pitch, running west to east) as
-shapes of the same pins, so the chip can land its grid on either layer. The
-block uses M1 to M7 for signals and M1, M2, M5, M6, M7, M8 and M9 for its
-grid, so the chip routes no signal across the block outside the keep-out.
+1.6 um wide at a 20 um pitch, running north to south, as the routed block's
+DEF gives them. The two straps of each net over the keep-out's span start 1 um
+north of it. The chip lands its grid on these M9 pins. It needs no connection
+on M8, because the block joins its M8 straps (eight of each net, 1.6 um wide
+at a 20 um pitch, running west to east) to the M9 ones through its own V8
+arrays, and the LEF gives the M8 straps as obstructions. The block uses M1 to
+M7 for signals and M1, M2, M5, M6, M7, M8 and M9 for its grid, so the chip
+routes no signal across the block outside the keep-out.
 
 The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
 0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
@@ -336,13 +342,13 @@ Hand-off views
 ``make handoff`` builds every view from the routed database of the flow
 variant ``HANDOFF_VARIANT`` (``eco`` by default) into
 ``build/handoff/VARIANT/``, and ``make signoff`` runs it after the sign-off.
-It took about 16 minutes on 4 threads at r09 and 20 minutes at r11, beside
-other runs: nine OpenROAD sessions,
-each timing model and each model comparison in a session of its own with only
-that corner's Liberty loaded. ``make handoff-bad`` shows the LEF pin check
-rejecting a copy with a pin on another layer, one with a pin of the other
-direction and one with a pin left out. Netlists, parasitics and layouts are
-build outputs and are not kept in the repository.
+Each OpenROAD session loads one corner's Liberty only. The sessions that time
+the block, characterize it and time its models run side by side, one for each
+mode and corner. ``make handoff-bad`` shows the LEF pin check and the model
+comparison rejecting their bad inputs (Pins and keep-out, Models against the
+block). ``make two-engines`` times two engines in a small top level (Two
+engines). Netlists, parasitics and layouts are build outputs and are not kept
+in the repository.
 
 ====================  ==========================================================================
 View                  Contents
@@ -351,10 +357,13 @@ View                  Contents
                       references to empty structures of their names, because the kit has only
                       their abstract (LEF). Their layout is merged from the memory's own GDS
 ``sce.lef``           abstract: outline, pins with their layers, obstructions on M1 to M7 with
-                      the keep-out open on M1 to M5, VDD and VSS on M8 and M9
-``sce_ss.lib``,       timing models at SS, TT and FF with the clock insertion and the port
-``sce_tt.lib``,       arcs, written from the functional constraints without the ports'
-``sce_ff.lib``        driving cell, with the macros' typical-only timing inside
+                      the keep-out open on M1 to M5, the M8 straps as obstructions, VDD and
+                      VSS on M9
+``sce_ss_early.lib``, pairs of early and late timing models in the functional mode at SS, TT
+``sce_ss_late.lib``,  and FF, characterized on the routed block (Timing models), with the
+``sce_tt_*.lib``,     macros' typical-only timing inside
+``sce_ff_*.lib``
+``sce_shift_*.lib``   the same pairs in the shift mode
 ``sce.v``             netlist after scan stitching and repair, with the fakeram instances and
                       without physical cells (tap, fill, decap)
 ``sce_physical.v``    the same with every physical cell and the supply connections

@@ -26,6 +26,16 @@ proc write_derived_sdc {source target zeroed} {
     close $output
 }
 
+# OpenSTA gives no clock edge to a register behind a clock gate whose test
+# enable is held at 1, which would leave most of the shift mode untimed. The
+# flip-flops' scan enables are held at 1 instead of the pin, so that the
+# gates' test enables stay free and every register keeps its clock.
+proc hold_scan_enables {} {
+    set flops [get_cells -filter "ref_name =~ SDF*" *]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+}
+
 proc clock_ports {} {
     set ports {}
     foreach clock [all_clocks] {

@@ -19,6 +19,9 @@ set ::clock_tree_built 1
 set sdc $work/characterize_${mode}_$name.sdc
 write_derived_sdc $out/sce_$mode.sdc $sdc 1
 read_sdc $sdc
+if {$mode eq "shift"} {
+    hold_scan_enables
+}
 
 # Path delay ends are measured against their own bound. Every maximum delay of
 # the constraints is one core period and every minimum delay 0.

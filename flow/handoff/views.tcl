@@ -15,6 +15,9 @@ source $::env(SCE_FLOW_DIR)/handoff/arcs.tcl
 set ::clock_tree_built 1
 write_derived_sdc $out/sce_$mode.sdc $work/compare_${mode}_$name.sdc 0
 read_sdc $work/compare_${mode}_$name.sdc
+if {$mode eq "shift"} {
+    hold_scan_enables
+}
 
 # port checks and the clock insertion at the flip-flops and macros
 proc port_timing_rows {} {
