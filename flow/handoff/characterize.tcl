@@ -179,7 +179,7 @@ foreach clock_transition $clock_transitions {
 }
 puts "characterization: [llength [lsearch -all -not [dict values $templates] {}]] port edges from their slack"
 
-# ports, outline and input capacitance, the pins' and the wire's
+# ports, outline and input capacitance, with the wire and of the pins alone
 foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
     lappend rows [list port $port [get_property [get_ports $port] direction]]
 }
@@ -187,7 +187,8 @@ set die [[ord::get_db_block] getDieArea]
 lappend rows [list area [format %.4f [expr {double([$die dx]) * [$die dy] / [[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]]]
 foreach port [concat $clocks $inputs] {
     set net [get_nets $port]
-    lappend rows [list capacitance $port [format %.4f [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]]
+    lappend rows [list capacitance $port [format %.4f [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]] \
+        [format %.4f [expr {[$net pin_capacitance [sta::cmd_scene] max] * 1e15}]]]
 }
 
 # The checks once more without the derate, at the first point, for the bad

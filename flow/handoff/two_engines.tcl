@@ -24,7 +24,7 @@ if {$view eq "models"} {
 # top level
 # The register clock runs through a chain of buffers that stands for the chip's
 # balancing of its own registers against the engines' insertion delay.
-set chain 14
+set chain 7
 set top [open $work/pair.v w]
 puts $top "module sce_pair (core_clk, cfg_clk, core_rst_n, cfg_rst_n, s_act_tdata, s_act_tvalid, s_act_tlast,"
 puts $top "  s_act_tready, m_out_tdata, m_out_tvalid, m_out_tlast, m_out_tready, s_wgt_tdata, s_wgt_tvalid,"

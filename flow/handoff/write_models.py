@@ -6,8 +6,10 @@ The late model has the block's late delays, the early model its early delays,
 each divided by the 5% derate that the chip puts on the models' delay arcs.
 Both carry the same setup, hold, recovery and removal figures, which keep the
 block's derate because a chip does not derate checks. The clock insertion is
-the block's own, derate included. The bad models exist only for make
-handoff-bad.
+the block's own, derate included. An input's capacitance is that of its wire
+and receivers in the late model and of the receivers alone in the early one,
+because the chip's driver sees the wire through its resistance. The bad
+models exist only for make handoff-bad.
 """
 
 import argparse
@@ -50,7 +52,7 @@ def read_table(path):
             elif kind == "port":
                 table["ports"][fields[1]] = fields[2]
             elif kind == "capacitance":
-                table["capacitance"][fields[1]] = float(fields[2])
+                table["capacitance"][fields[1]] = {"late": float(fields[2]), "early": float(fields[3])}
             elif kind == "area":
                 table["area"] = float(fields[1])
             else:
@@ -182,7 +184,7 @@ def write_library(table, corner, mode, side, folder, bad):
         direction = table["ports"][port]
         body = [] if in_bus else [f"direction : {direction};"]
         if direction == "input":
-            body.append(f"capacitance : {table['capacitance'][port]:.4f};")
+            body.append(f"capacitance : {table['capacitance'][port][side]:.4f};")
             if port in table["insertion"]:
                 body += ["clock : true;", f"max_transition : {clock_transitions[-1]:g};"]
             else:
