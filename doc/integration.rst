@@ -27,18 +27,19 @@ to the block's clock pin with the insertion delay of the Liberty model.
 Clock       Corner  Mean arrival at   Model insertion,
                     the registers     min and max
 ==========  ======  ================  =====================
-core_clk    SS      293.4 ps          239.5 to 300.5 ps
-core_clk    TT      220.6 ps          184.4 to 234.4 ps
-core_clk    FF      179.7 ps          152.8 to 197.4 ps
-cfg_clk     SS      173.8 ps          132.6 to 154.5 ps
-cfg_clk     TT      126.7 ps          102.0 to 119.0 ps
-cfg_clk     FF      101.2 ps          84.2 to 98.0 ps
+core_clk    SS      293.4 ps          227.8 to 315.9 ps
+core_clk    TT      220.6 ps          175.5 to 246.4 ps
+core_clk    FF      179.7 ps          145.4 to 207.5 ps
+cfg_clk     SS      173.8 ps          126.3 to 162.5 ps
+cfg_clk     TT      126.7 ps          97.1 to 125.2 ps
+cfg_clk     FF      101.2 ps          80.2 to 103.1 ps
 ==========  ======  ================  =====================
 
 The mean arrival is the r11 sign-off's (functional mode, after extraction),
 as the header of the hand-off constraints gives it. The insertion is the
-rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the r11
-timing models, which leave out the constraints' 5% derate. The skew of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.3 models
+on the r11 database: the earliest early and the latest late arrival at a
+flip-flop or macro clock pin, with the constraints' 5% derate. The skew of the
 port registers against the mean is held to 50 ps on ``core_clk`` and 500 ps
 on ``cfg_clk``; the sign-off reads 24.7 ps on ``core_clk`` at SS (r11; per
 corner at r09: 23.0, 22.2 and 21.7 ps on ``core_clk``, 11.7, 11.3 and 11.0 ps
@@ -129,84 +130,198 @@ enable of the output registers directly, within the same budget.
 Timing models
 ~~~~~~~~~~~~~
 
-The models count every arc from the clock edge at the block's clock pin, so the
-insertion delay is inside them. A setup figure is the time before that edge by
-which an input must have arrived at its pin, a hold figure the time after it
-for which the input must stay, and an output figure the time from the edge to
-the output at 4 fF. Each figure is the worst over the bits and both edges (r11
-models, ``ports_*.rpt`` of the hand-off views).
+Each corner has a pair of models in the functional mode, an early one
+(``sce_ss_early.lib``) and a late one (``sce_ss_late.lib``), and the shift
+mode has its own pairs (``sce_shift_ss_early.lib`` and so on). Both models of
+a pair hold the cell ``sce`` with the same pins and the same setup, hold,
+recovery and removal figures. They differ in their delay tables and in the
+capacitance of their input pins. The chip loads them as the minimum and
+maximum library of one corner, for example in OpenSTA::
 
-===================================  ========  ======  =========  =========  =========
-Ports                                Clock     Arc     SS         TT         FF
-===================================  ========  ======  =========  =========  =========
-``s_act_tdata``, ``tvalid``,         core_clk  setup   57.5 ps    7.5 ps     -16.2 ps
-``tlast``                                      hold    208.1 ps   160.3 ps   135.5 ps
-``s_wgt_tdata``, ``tvalid``,         core_clk  setup   17.6 ps    -19.0 ps   -35.7 ps
-``tlast``                                      hold    172.2 ps   143.0 ps   127.3 ps
-``m_out_tready``                     core_clk  setup   139.0 ps   72.4 ps    36.6 ps
-                                               hold    177.3 ps   144.0 ps   126.4 ps
-``cfg_req``, ``cfg_we``,             cfg_clk   setup   553.9 ps   385.2 ps   293.7 ps
-``cfg_addr``, ``cfg_wdata``                    hold    64.1 ps    52.8 ps    49.4 ps
-``scan_in[0]`` to ``[14]``           core_clk  setup   -61.4 ps   -52.3 ps   -40.7 ps
-                                               hold    217.6 ps   158.9 ps   126.0 ps
-``scan_in[15]``                      cfg_clk   setup   -28.9 ps   -17.6 ps   -9.8 ps
-                                               hold    68.9 ps    47.2 ps    34.8 ps
-``m_out_tdata``, ``m_out_tlast``     core_clk  output  482.6 ps   351.5 ps   275.8 ps
-``m_out_tvalid``                     core_clk  output  554.7 ps   406.4 ps   321.6 ps
-``s_act_tready``                     core_clk  output  598.1 ps   434.9 ps   340.4 ps
-``s_wgt_tready``                     core_clk  output  599.7 ps   460.0 ps   378.6 ps
-``cfg_ack``, ``cfg_irq``,            cfg_clk   output  464.5 ps   336.7 ps   262.6 ps
+    read_liberty -corner ss -min sce_ss_early.lib
+    read_liberty -corner ss -max sce_ss_late.lib
+
+and puts its own derate of 0.95 (early) and 1.05 (late) on their cell delays,
+but not on their checks (``set_timing_derate -cell_delay``, never
+``-cell_check``). The delay tables hold the block's early and late delays,
+which carry the block's own derate, divided by 0.95 and 1.05, so the chip's
+derate gives the block's figures back. A chip that times the models without
+this derate reads the late delays 5% short and the early ones 5% long. The
+checks keep the block's derate inside them. An input pin's capacitance is
+that of its wire and receivers in the late model, and of the receivers alone
+in the early one, because the chip's driver sees the port wire through its
+resistance. The late arrival at the pin is therefore never early and the
+early arrival never late. For the shift mode the chip loads the shift pairs
+the same way.
+
+Every figure is timed on the routed block with its SPEF
+(``flow/handoff/characterize.tcl``). The block is timed under its hand-off
+constraints with the port delays and the clock uncertainty at 0, at clock pin
+transitions of 1, 30 and 90 ps, input transitions of 1, 30, 90 and 250 ps and
+output loads of 1, 4, 16 and 48 fF. A setup or recovery figure is the time
+before the capture edge at the clock pin by which an input must have arrived,
+a hold or removal figure the time after it for which the input must stay, and
+a delay is the time from the launch edge at the clock pin to the output. The
+clock pins carry the block's earliest early and latest late arrival at a
+flip-flop or macro clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``), with the derate, which a chip reads as the internal
+latency. ``write_timing_model`` is not used, because it gives each output a
+single table, the slowest path, which also stands for the early delay, and
+leaves the block's derate out of its checks.
+
+The block bounds each reset pin's path to the registers that it clears by a
+maximum delay of 1,000 ps that ignores the clock latency
+(``flow/sdc/sce_func.sdc``), so the recovery figure is the whole delay from
+the pin with the register's recovery time, and no clock latency is taken off.
+A chip that times the pins against its clock with the latency counted reads
+them pessimistic by about the insertion. The block's constraints drop the
+removal check. The models carry a removal figure all the same, timed with a
+minimum delay of 0 from the pin and the clock latency counted, for a chip that
+times removal. In the functional mode each reset pin also reaches one input of
+a gate that ``test_mode`` blocks (the synchronizer bypass), where no clock
+arrives. These two bounds per pin have no model arc, and ``arcs_*.rpt`` lists
+them apart.
+
+In the shift mode OpenSTA gives no clock edge to a register behind a clock
+gate whose test enable is held at 1, which would leave most scan ports and
+``m_out_tdata`` untimed. The shift characterization and its comparison
+therefore hold the flip-flops' scan enables at 1 instead of the ``scan_en``
+pin, so that the gates' test enables stay free and every register keeps its
+clock.
+
+The figures below are the models' own at an ideal clock, an undriven input
+and 4 fF, the delays with the chip's derate, as ``ports_*.rpt`` of the hand-off
+views gives them for the functional mode (release 1.3 models on the r11
+database). Each is the least and greatest over the bits and both edges.
+
+=================================  ========  ===========  =================  =================  =================
+Ports                              Clock     Figure       SS                 TT                 FF
+=================================  ========  ===========  =================  =================  =================
+``s_act_tdata``                    core_clk  setup        -146.6 to 86.6     -113.7 to 28.2     -94.8 to -0.1
+                                             hold         37.7 to 226.2      55.8 to 174.2      66.8 to 146.9
+``s_act_tvalid``, ``tlast``        core_clk  setup        -11.2 to 13.5      -33.4 to -11.7     -43.4 to -24.1
+                                             hold         77.5 to 198.5      83.2 to 154.8      87.3 to 131.7
+``s_wgt_tdata``                    core_clk  setup        -107.4 to 44.7     -94.3 to 0.5       -85.4 to -20.3
+                                             hold         65.0 to 191.7      76.8 to 157.8      81.1 to 139.3
+``s_wgt_tvalid``, ``tlast``        core_clk  setup        -92.1 to -2.6      -79.7 to -15.6     -71.8 to -20.9
+                                             hold         158.4 to 174.7     124.7 to 136.9     109.3 to 116.0
+``m_out_tready``                   core_clk  setup        166.4 to 167.2     90.2 to 92.3       50.6 to 52.2
+                                             hold         180.6 to 196.9     148.1 to 158.7     130.8 to 138.3
+``cfg_req``, ``cfg_we``,           cfg_clk   setup        -26.2 to 594.5     -23.3 to 414.8     -21.9 to 317.4
+``cfg_addr``, ``cfg_wdata``                  hold         -153.5 to 76.0     -95.4 to 61.6      -60.1 to 56.3
+``scan_in[0]`` to ``[14]``         core_clk  setup        -150.2 to -39.1    -110.2 to -36.0    -88.6 to -27.0
+                                             hold         129.9 to 235.4     99.6 to 172.7      80.7 to 137.6
+``scan_in[15]``                    cfg_clk   setup        -19.2 to -18.1     -12.1 to -8.9      -9.5 to -2.4
+                                             hold         63.0 to 80.0       47.4 to 56.0       36.4 to 42.2
+``core_rst_n``                     core_clk  recovery     41.4               36.6               33.3
+                                             removal      264.4              198.2              163.5
+``core_rst_n``                     cfg_clk   recovery     42.1               37.3               33.8
+                                             removal      129.3              92.6               75.1
+``cfg_rst_n``                      cfg_clk   recovery     6.9                5.3                4.5
+                                             removal      164.8              125.1              103.8
+``m_out_tdata``, ``m_out_tlast``   core_clk  early, late  357.9, 501.6       267.1, 365.5       215.1, 287.1
+``m_out_tvalid``                   core_clk  early, late  401.6, 585.7       299.2, 429.0       240.7, 339.4
+``s_act_tready``                   core_clk  early, late  467.2, 624.8       341.5, 454.5       269.1, 356.0
+``s_wgt_tready``                   core_clk  early, late  499.9, 628.0       386.3, 481.8       320.4, 396.7
+``cfg_ack``, ``cfg_irq``,          cfg_clk   early, late  231.8, 484.8       172.1, 351.4       137.6, 274.3
 ``cfg_rdata``
-``scan_out[0]`` to ``[14]``          core_clk  output  649.3 ps   479.0 ps   380.6 ps
-``scan_out[15]``                     cfg_clk   output  331.3 ps   240.9 ps   189.2 ps
-===================================  ========  ======  =========  =========  =========
+``scan_out[0]`` to ``[14]``        core_clk  early, late  418.3, 676.2       319.3, 499.1       258.8, 396.8
+``scan_out[15]``                   cfg_clk   early, late  300.9, 341.8       220.5, 249.1       172.9, 195.9
+``core_clk``                       -         insertion    227.8 to 315.9     175.5 to 246.4     145.4 to 207.5
+``cfg_clk``                        -         insertion    126.3 to 162.5     97.1 to 125.2      80.2 to 103.1
+=================================  ========  ===========  =================  =================  =================
 
-The three handshake outputs that a core reset forces low (``m_out_tvalid``,
-``s_act_tready``, ``s_wgt_tready``) take their figure from the reset
-synchronizer's release path, not from their own registers (see Clock to output
-of m_out_tvalid). The reset pins appear as setup arcs, because the block bounds
-them by a maximum delay of 1,000 ps from the pin (at SS ``core_rst_n`` -222.7
-ps to ``core_clk``, -103.8 ps to ``cfg_clk``, ``cfg_rst_n`` -143.8 ps, r11). The
-chip constrains them with a maximum delay of its own. ``scan_en`` and
-``test_mode`` have no arc, because the functional constraints hold them at 0.
-Figures of paths that start or end at a fakeram macro rest on the macros'
+For an output the table gives the least early delay and the greatest late
+delay. The late arcs of the three reset-gated handshake outputs come from the
+reset synchronizer's release path, and their early arcs from the faster of the
+two paths (Clock to output of m_out_tvalid). ``scan_en`` and ``test_mode``
+have no arc, because the constraints hold them constant in both modes. Figures
+of paths that start or end at a fakeram macro rest on the macros'
 typical-only Liberty views at every corner and are estimates.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each model was timed in a top level of its own under the same constraints as
-the routed block with its SPEF at the same corner (``arcs_*.rpt`` of the
-hand-off views): the functional constraints with plain port delays from the
-clock edge at the pin and without drivers. The difference is the model's slack
-less the block's, so a positive difference means that the model is
-optimistic. The figures are those of the r11 models and database.
+Each pair of models is timed in a top level of its own, as a chip times it,
+under the same constraints as the routed block with its SPEF at the same
+corner (``arcs_*.rpt`` of the hand-off views). These are the hand-off
+constraints of the mode with plain port delays from the clock edge at the
+pin, no drivers and the removal bound above, and their derate falls on the
+models' delay arcs alone. The comparison covers every check at every port,
+edge and far-end clock, and each clock's earliest and latest insertion, and
+is made twice: at the constraints' conditions (undriven inputs, ideal clocks,
+4 fF) and with every input and clock at 45 ps and every output at 10 fF,
+between the tables' points (``_driven`` reports). The difference is the
+model's slack less the block's, so a positive difference is optimism. It must
+lie between -25 and +2 ps, and ``flow/handoff/compare_arcs.py`` fails on any
+port outside or any check timed on one side only.
 
-=======================================  ======================  ======================  ======================
-Ports and check                          SS                      TT                      FF
-=======================================  ======================  ======================  ======================
-data and control inputs, setup           +10.8 to +40.7 ps       +8.1 to +29.6 ps        +6.5 to +23.6 ps
-data and control inputs, hold            +10.4 to +26.9 ps       +8.3 to +19.4 ps        +6.7 to +15.3 ps
-outputs, maximum delay                   -7.6 to -5.5 ps         -5.0 to -3.6 ps         -3.6 to -2.7 ps
-outputs, minimum delay                   +12.4 to +48.8 ps       +8.7 to +29.7 ps        +6.4 to +19.9 ps
-``m_out_tvalid``, minimum delay          +121.1 ps               +87.7 ps                +67.1 ps
-``s_act_tready``, ``s_wgt_tready``,      +99.0, +64.9 ps         +69.7, +44.1 ps         +51.8, +34.0 ps
-minimum delay
-``core_rst_n``, ``cfg_rst_n``            +171.4, +174.0 ps       +131.3, +131.4 ps       +107.5, +106.5 ps
-=======================================  ======================  ======================  ======================
+The figures below come from release 1.3's models on the r11 database. The
+two modes give the same ranges, over 1,854 checks in the functional mode and
+1,848 in the shift mode at each corner (the reset pins are held in shift).
 
-The models are written without the constraints' 5% derate on cells and nets,
-and a chip that times them applies its derate to their delay arcs but not to
-their setup and hold figures. The input checks therefore lose the derate of
-the block's own data and clock paths, and read up to 41 ps of setup and 27 ps
-of hold more slack than the block at SS. The output delays take the chip's
-derate and lie within 8 ps of the block. Each output arc has one table, the
-slowest path, so the minimum delay at an output is that of the maximum. A
-receiver's hold check on a model output is therefore optimistic by 12 to 49 ps
-at SS, and by 65 to 121 ps on the three reset-gated handshake outputs. The
-reset pins' maximum delay ignores the clock latency in the block, while the
-model's setup arcs count it. Where these differences matter, the chip times
-the block from its netlist and SPEF.
+=================================  =================  =================  =================
+Checks, both modes                 SS                 TT                 FF
+=================================  =================  =================  =================
+inputs, setup                      -0.0 to +0.1 ps    -0.0 to +0.1 ps    -0.1 to +0.1 ps
+inputs, hold                       -0.1 to +0.0 ps    -0.1 to +0.0 ps    -0.1 to +0.0 ps
+outputs, maximum delay             -0.1 to -0.0 ps    -0.1 to -0.0 ps    -0.1 to -0.0 ps
+outputs, minimum delay             +0.0 to +0.1 ps    +0.0 to +0.1 ps    +0.0 to +0.1 ps
+reset pins, recovery (functional)  -0.0 to +0.0 ps    -0.0 to +0.0 ps    -0.0 to +0.0 ps
+reset pins, removal (functional)   -0.1 to -0.0 ps    -0.1 to -0.0 ps    -0.1 to +0.0 ps
+insertion, earliest and latest     -0.1 to +0.0 ps    -0.1 to +0.1 ps    -0.1 to +0.1 ps
+all, 45 ps inputs and 10 fF loads  -1.3 to +1.5 ps    -1.0 to +1.1 ps    -0.8 to +0.8 ps
+=================================  =================  =================  =================
+
+Between the tables' points the largest optimism is +1.5 ps, on an output's
+maximum delay at SS. Release 1.2's single models read, at SS, up to +40.7 ps
+on input setup, +26.9 ps on input hold, +48.8 ps on output minimum delay,
++121.1 ps on ``m_out_tvalid``'s and +171.4 and +174.0 ps on the reset pins.
+
+``make handoff-bad`` shows the comparison failing on two bad pairs built from
+the same characterization at SS: one whose early delay tables are its late
+ones (+123.0 ps optimistic at worst, 364 checks outside) and one whose checks
+leave out the block's derate (+40.8 ps, 1,121 checks outside).
+
+
+Two engines
+~~~~~~~~~~~
+
+``make two-engines`` (not part of ``make handoff`` or CI) times two engines in
+a small top level as an NPU would use them. The first engine's output stream
+is registered in the top (a slice of 130 ``DFFHQx4`` flip-flops) and feeds the
+second engine's activation stream, and the second engine's
+``s_act_tready`` comes back to the first engine's ``m_out_tready`` through a
+flip-flop of its own. ``cfg`` ports are top ports, ``scan_en``, ``test_mode``
+and ``scan_in`` are tied low, and the slice's clock runs through seven
+``BUFx4`` and a ``BUFx16f`` from the ``core_clk`` port, which stands for the
+chip's balancing. The top is timed at SS and FF under the block's clocks,
+uncertainty and derate, once from the release 1.3 models and once from both
+engines' netlists with their SPEF (``flow/handoff/two_engines.tcl``).
+OpenSTA's instance SPEF annotates only the nets that an instance drives, so
+the RC of the engines' ``core_clk``, ``s_act`` and ``m_out_tready`` port wires
+is copied to the top nets that drive them (``flow/handoff/pair_spef.py``).
+Other top nets have no parasitics.
+
+===================================  ======  =======================  =======================
+Link                                 Check   SS: models, netlists     FF: models, netlists
+===================================  ======  =======================  =======================
+first engine's ``m_out`` to slice    setup   639.1, 645.6 (-6.5)      760.7, 766.5 (-5.9)
+                                     hold    26.8, 26.3 (+0.5)        40.5, 40.1 (+0.4)
+slice to second engine's ``s_act``   setup   468.9, 469.9 (-1.0)      757.5, 759.5 (-1.9)
+                                     hold    116.3, 133.7 (-17.4)     24.9, 31.6 (-6.7)
+second engine's ``s_act_tready``     setup   587.3, 589.6 (-2.3)      742.2, 744.2 (-2.0)
+to slice                             hold    134.9, 133.0 (+1.9)      95.9, 94.1 (+1.8)
+slice to first engine's              setup   370.7, 372.4 (-1.7)      704.2, 705.1 (-0.9)
+``m_out_tready``                     hold    156.9, 169.5 (-12.5)     35.5, 40.0 (-4.5)
+===================================  ======  =======================  =======================
+
+The table gives the worst slack in ps of each link and the difference, models
+less netlists (``two_engines.rpt`` of the hand-off views, r12). The models
+are at most 1.9 ps optimistic. The 17.4 ps of pessimism on the hold into an
+engine input comes from the early model's pin capacitance, which leaves out
+the port wire (11.9 fF on ``s_act_tdata[25]``), so the slice's flip-flop is
+timed driving less than it does.
 
 
 Pins and keep-out
@@ -350,37 +465,37 @@ block). ``make two-engines`` times two engines in a small top level (Two
 engines). Netlists, parasitics and layouts are build outputs and are not kept
 in the repository.
 
-====================  ==========================================================================
-View                  Contents
-====================  ==========================================================================
-``sce.gds``           layout of the block, as the flow wrote it. The 17 fakeram macros are
-                      references to empty structures of their names, because the kit has only
-                      their abstract (LEF). Their layout is merged from the memory's own GDS
-``sce.lef``           abstract: outline, pins with their layers, obstructions on M1 to M7 with
-                      the keep-out open on M1 to M5, the M8 straps as obstructions, VDD and
-                      VSS on M9
-``sce_ss_early.lib``, pairs of early and late timing models in the functional mode at SS, TT
-``sce_ss_late.lib``,  and FF, characterized on the routed block (Timing models), with the
-``sce_tt_*.lib``,     macros' typical-only timing inside
+======================  ==========================================================================
+View                    Contents
+======================  ==========================================================================
+``sce.gds``             layout of the block, as the flow wrote it. The 17 fakeram macros are
+                        references to empty structures of their names, because the kit has only
+                        their abstract (LEF). Their layout is merged from the memory's own GDS
+``sce.lef``             abstract: outline, pins with their layers, obstructions on M1 to M7 with
+                        the keep-out open on M1 to M5, the M8 straps as obstructions, VDD and
+                        VSS on M9
+``sce_ss_early.lib``,   pairs of early and late timing models in the functional mode at SS, TT
+``sce_ss_late.lib``,    and FF, characterized on the routed block (Timing models), with the
+``sce_tt_*.lib``,       macros' typical-only timing inside
 ``sce_ff_*.lib``
-``sce_shift_*.lib``   the same pairs in the shift mode
-``sce.v``             netlist after scan stitching and repair, with the fakeram instances and
-                      without physical cells (tap, fill, decap)
-``sce_physical.v``    the same with every physical cell and the supply connections
-``sce.spef``          parasitics of the flow's OpenRCX extraction, the one the sign-off
-                      repeats. The kit's rules have one corner, so it serves SS, TT and FF
-``sce_func.sdc``,     the block's constraints for the functional and shift modes, written by
-``sce_shift.sdc``     ``write_sdc`` with every figure evaluated and nothing sourced. Port
-                      budgets refer to the register nearest the mean arrival at all three
-                      corners, and the header gives each clock's mean arrival
-``scan_chains.rpt``   the chains in shift order, traced on the routed netlist and checked
-                      against the flow's stitching report
-====================  ==========================================================================
+``sce_shift_*.lib``     the same pairs in the shift mode
+``sce.v``               netlist after scan stitching and repair, with the fakeram instances and
+                        without physical cells (tap, fill, decap)
+``sce_physical.v``      the same with every physical cell and the supply connections
+``sce.spef``            parasitics of the flow's OpenRCX extraction, the one the sign-off
+                        repeats. The kit's rules have one corner, so it serves SS, TT and FF
+``sce_func.sdc``,       the block's constraints for the functional and shift modes, written by
+``sce_shift.sdc``       ``write_sdc`` with every figure evaluated and nothing sourced. Port
+                        budgets refer to the register nearest the mean arrival at all three
+                        corners, and the header gives each clock's mean arrival
+``scan_chains.rpt``     the chains in shift order, traced on the routed netlist and checked
+                        against the flow's stitching report
+======================  ==========================================================================
 
 The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
 and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
-``lef_pins.log``, and ``README.txt`` with the database's digest (r11:
-307d9056af81). On the r09 database at SS the stand-alone functional constraints give the sign-off's
+``lef_pins.log``, and ``README.txt`` with the database's digest (r11, rebuilt
+by r12: 307d9056af81). On the r09 database at SS the stand-alone functional constraints give the sign-off's
 worst setup slack (+18.7 ps). Their worst hold slack is +10.9 ps, on the same
 path from ``scan_in[14]`` that the sign-off reads at +10.1 ps. Port slacks can
 differ a little between the two, because the source constraints choose their
@@ -391,16 +506,19 @@ the source constraints' at r07, and this comparison was not repeated at r09.
 Clock to output of m_out_tvalid
 -------------------------------
 
-A model's output arc is the slowest path from the clock pin to the output. For
-``m_out_tvalid`` that path does not start at the output register but at the
-core reset synchronizer. The output is ``out_tvalid & core_reset_n`` (a
-``NOR2`` of the register's inverted output and the inverted reset), and the
-reset input of that gate is driven through the buffer tree that placement
-repair builds for the synchronous reset of the core's flip-flops. The path
-starts at the reset's release and cannot move the output, because the output
-register is held at 0 by the same reset through the releasing edge. The model
-takes it all the same, and the arcs of ``s_act_tready`` and ``s_wgt_tready``
-come from the same synchronizer.
+The output is ``out_tvalid & core_reset_n``, a ``NOR2`` of the register's
+inverted output and the inverted reset, and the reset input of that gate is
+driven through the buffer tree that placement repair builds for the
+synchronous reset of the core's flip-flops. The slowest path from the clock
+pin to the output therefore starts at the core reset synchronizer's release,
+not at the output register. It cannot move the output, because the output
+register is held at 0 by the same reset through the releasing edge, but the
+late model takes it all the same (571.8 to 585.7 ps at SS on the r11
+database), and the late arcs of ``s_act_tready`` and ``s_wgt_tready`` come from
+the same synchronizer. The early model has the fastest path to each output
+(401.6 to 407.0 ps at SS for ``m_out_tvalid``). Up to release 1.2 the models
+had the slowest path alone, so a receiver's hold check on these three outputs
+read 65 to 121 ps optimistic at SS.
 
 At r09
 ~~~~~~
@@ -508,17 +626,19 @@ These items remain for integration:
 * Hold inside the block is +8.5 ps at SS and +8.0 ps at FF (r11). A top that
   times the block flat may read 4 to 6 ps less, which leaves little; the
   paths are a scan input and a scan link across clock branches.
-* The models' arcs of the three reset-gated handshake outputs come from the
-  reset release path (Clock to output of m_out_tvalid). At r11 this makes a
-  receiver's hold check on the model optimistic at SS by 121.1 ps on
-  ``m_out_tvalid``, 99.0 ps on ``s_act_tready`` and 64.9 ps on
-  ``s_wgt_tready``. A false path from the reset synchronizer's release to
-  those outputs, with its reason, would need a model writer that honours it,
-  and is not made.
-* The models' input checks lack the block's internal derate, and their output
-  minimum delays are the maximum arcs (Models against the block).
-* The LEF exposes the M8 straps as supply pin shapes, while the routed block's
-  own supply pins are the M9 straps.
+* The late arcs of the three reset-gated handshake outputs come from the
+  reset release path (Clock to output of m_out_tvalid), which cannot move the
+  outputs, so a receiver's setup check on them is pessimistic by the gap
+  between the two paths (105.6 ps at SS at r09). A false path from the reset synchronizer's release to those outputs,
+  with its reason, is not made.
+* The models are right only with the chip's 5% derate on their delay arcs and
+  none on their checks (Timing models).
+* The shift models are characterized with the flip-flops' scan enables held
+  instead of the ``scan_en`` pin, because OpenSTA leaves the registers behind
+  a clock gate unclocked when the gate's test enable is held (Timing models).
+* Two engines timed from the models read their links at most 1.9 ps
+  optimistic and up to 17.4 ps pessimistic against their netlists at SS
+  (Two engines). The top's own nets carry no parasitics there.
 * Figures through the fakeram macros, and the macros' power, rest on their
   typical-only views and the stated SRAM figures, and are estimates.
 * In test mode the control logic reads the core-reset pin directly, so a core

@@ -22,4 +22,8 @@ r08    c25336b  clock tree        +10.1      0.0         6.8        n/r       n/
 r09    f21f505  GDS, sign-off     +18.7      0.0         10.1       0         0 (0)      9,241.9    68,178  r09_closing_pass.rst
 r10    2883ee3  GDS, sign-off     +20.4      0.0         5.5        0         0 (0)      9,220.3    67,974  r10_closing_pass.rst
 r11    823cf19  GDS, sign-off     +10.2      0.0         8.0        0         0 (0)      9,222.2    68,010  r11_closing_pass.rst
+r12    aeb01fa  hand-off views    +10.2      0.0         8.0        0         0 (0)      9,222.2    68,010  r12_handoff_models.rst
 =====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
+
+Run r12 rebuilt r11's database bit for bit on a new machine and changed the hand-off
+views alone, so its figures are r11's.

@@ -1,6 +1,6 @@
 # Sokolovite-SCE
 
-**Not signed off.** Run r11 (`make signoff` on a clean checkout of commit 823cf19) gives SIGNOFF PASS at sce, but two of the project's own checks fail in that same run: M7 of the layer RC table carries too little wire to measure (one net), and the global-route stage spread lies 0.9 ps over its 25 ps limit on 2 of the 200 worst endpoints. Release 1.2 is commit bafa649, on the r11 database. The open items are listed below and in `signoff/pending`.
+**Not signed off.** Run r11 (`make signoff` on a clean checkout of commit 823cf19) gives SIGNOFF PASS at sce, but two of the project's own checks fail in that same run: M7 of the layer RC table carries too little wire to measure (one net), and the global-route stage spread lies 0.9 ps over its 25 ps limit on 2 of the 200 worst endpoints. Release 1.3 is commit aeb01fa, on the r11 database (rebuilt by run r12), with early and late timing models that lie within 0.1 ps of the routed block and supply pins on the block's own M9 straps. The open items are listed below and in `signoff/pending`.
 
 The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activations and weights arrive on 128-bit AXI4-Stream ports as 32-channel chunks, each an occupancy mask followed by the nonzero values. Eight lanes AND the two masks, locate every matched pair by prefix counts and multiply two pairs a cycle into saturating 24-bit accumulators, so the engine peaks at 16 matched multiply-accumulates a cycle. Two requantizers, ReLU and a magnitude threshold produce the output chunks, which leave on a third stream. The block is implemented flat on ASAP7 at 1.0 GHz with 17 fakeram macros, through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree, scan, repair and report hooks.
 
@@ -31,9 +31,11 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 | Path correlation, 500 worst | 5% median, 10% p95 | 3.0% median, 3.9% p95 | r11, 823cf19 |
 | Stage margins, 200 worst | 60 / 40 / 25 ps | 34.8 / 28.4 / 25.9 ps (0 / 0 / 2 endpoints outside) | r11, 823cf19 |
 | Scan | 16 chains | 15 core_clk chains of 578 or 579 flip-flops and one cfg_clk chain of 139; the shift simulation passes on the routed netlist, with scan_en switched by the tester's rule | r11, 823cf19 |
+| Timing models against the block | model slack less block slack from -25 to +2 ps, every port and check, SS, TT and FF, both modes | -0.1 to +0.1 ps at the constraints' conditions, -1.3 to +1.5 ps at 45 ps and 10 fF | r12, aeb01fa |
+| Abstract supply pins | the routed block's own | VDD and VSS on the M9 straps (24 shapes), M8 as obstructions; pin check passes 517 pins | r12, aeb01fa |
 | Coverage, mutants | 90% of lines and branches; 85% caught | 99.6% of lines, 99.2% of branches; 29 of 30 | r11, 823cf19 |
 
-Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run record is `runs/r11_closing_pass.rst`; the hand-off views and their figures are described in Sokolovite-SCE integration.
+Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run record is `runs/r11_closing_pass.rst`, and that of the release 1.3 views `runs/r12_handoff_models.rst`; the hand-off views and their figures are described in Sokolovite-SCE integration.
 
 ## Closed and open
 
@@ -46,7 +48,8 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 - The `act_index` endpoints behind the 32-load pick-position distribution read up to 24.6 ps optimistic at global route (r10); the fix tried (fanout 16) cost 2,023 buffers and was not kept.
 - Hold is +8.0 ps at FF and +8.5 ps at SS; a flat top may see 4 to 6 ps less.
 - The global-route stage report still times with the uncorrected estimate.
-- The timing models' three reset-gated handshake outputs take their arc from the reset release path, and the models lack the block's internal derate (Sokolovite-SCE integration).
+- Two engines timed from the models read their links at most 1.9 ps optimistic and up to 17.4 ps pessimistic against their netlists at SS (`make two-engines`, r12); the top's own nets had no parasitics.
+- The late arcs of the three reset-gated handshake outputs take the reset release path, pessimistic for a receiver's setup check.
 - One mutant survives: a clock gate's test enable inverted (design review, row 29).
 - The locked size (96,000 cells) is twice the requirement's estimate; `signoff/sce.toml` tightens it to 72,000 (`signoff/pending`).
 - Figures through the fakeram macros rest on typical-only views and are estimates.
@@ -56,7 +59,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 ## Release
 
-Release 1.2 is commit bafa649: `signoff run signoff/sce.toml --release` on the r11 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r11's recorded figures compared), and its flow inputs and checks are those of 823cf19, from which `make signoff` built that database. It is not signed off, for the open items above. Release 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
+Release 1.3 is commit aeb01fa: `signoff run signoff/sce.toml --release` on the r11 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r11's recorded figures compared), and `make handoff` from a clean checkout of it built the views (run record `runs/r12_handoff_models.rst`). Its flow inputs are those of 823cf19, from which `make signoff` built that database, here rebuilt bit for bit on a new machine. It is not signed off, for the open items above. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it; 1.3 changes the hand-off views alone. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
 
 CI (`.ci/run`, which calls `make test`) was rehearsed on clean clones with an empty HOME: bafa649, 11 passed, 0 failed, in 22.7 minutes on 4 threads beside other runs; ecca486, 11 passed in 16.4 minutes on 6 threads. The commits after bafa649 change documents and records only.
 
@@ -67,7 +70,8 @@ CI (`.ci/run`, which calls `make test`) was rehearsed on clean clones with an em
 | `make test` | the checks that CI runs on every landing (the test command) |
 | `make signoff` | from a clean checkout: the flow to GDS, the slew ECO stage, `signoff run signoff/sce.toml`, the hand-off views and every project check with its bad inputs |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-eco` | the flow by stage in `build/flow/`, each stage redone when its inputs' content changes |
-| `make handoff`, `handoff-bad` | the hand-off views in `build/handoff/eco/`, and the LEF pin check's rejection of bad copies |
+| `make handoff`, `handoff-bad` | the hand-off views in `build/handoff/eco/` with the models' comparison against the block, and the rejection of bad abstracts and models |
+| `make two-engines` | two engines linked in a small top level, timed from the models and from the netlists with their parasitics (not in CI or `make signoff`) |
 | `make own-checks`, `own-checks-bad` | SLVT share, utilization, layer RC, correlation, stage margins, clock insertion and skew on the routed block, and their bad inputs |
 | `make scan-shift`, `scan-shift-bad` | the shift simulation through all 16 chains of the routed netlist, and its bad inputs |
 | `make check-floorplan-final`, `check-floorplan-chain-bad` | the floorplan and scan rules on the routed block, and a broken chain |
@@ -89,7 +93,8 @@ CI (`.ci/run`, which calls `make test`) was rehearsed on clean clones with an em
 | Floorplan and scan rules | `make check-floorplan` (CI: `check-floorplan-ci`), `check-floorplan-final` | `make check-floorplan-bad`, `check-floorplan-chain-bad` |
 | Scan shift through all 16 chains, with the tester's `scan_en` rule | `make scan-shift` | `make scan-shift-bad`: a cut chain, a moved SI, a wrong length, a late `scan_en` |
 | SLVT share, utilization, layer RC, correlation, stage margins, clock insertion and skew | `make own-checks` | `make own-checks-bad`: an SLVT copy, a 50% utilization limit, an M3 table 10% high, an estimate from a table 1.5 times the platform's, the SLVT copy as the placement stage, clock targets of 1 ps of skew |
-| Hand-off LEF pins against the routed block | `make handoff` | `make handoff-bad`: a pin on another layer, of the other direction, left out |
+| Hand-off LEF pins, supply pins included, against the routed block | `make handoff` | `make handoff-bad`: a pin on another layer, of the other direction, left out, supply pins on M8 |
+| Timing models against the routed block, every port and check, both modes, three corners | `make handoff` | `make handoff-bad`: early tables equal to the late ones, checks without the block's derate |
 | Landing checks after global placement | `make flow-ci` | a misspelled port, missing output delays, an R90 or unplaced macro, a disconnected VDD pin (each made once) |
 
 The shift-mode endpoint check of `flow-ci` prints NOT CHECKED, because OpenSTA gives no clock edge to registers behind a clock gate whose test enable is held at 1; `signoff run --early` covers those endpoints in the same CI run.
