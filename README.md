@@ -61,7 +61,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 Release 1.3 is commit aeb01fa: `signoff run signoff/sce.toml --release` on the r11 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r11's recorded figures compared), and `make handoff` from a clean checkout of it built the views (run record `runs/r12_handoff_models.rst`). Its flow inputs are those of 823cf19, from which `make signoff` built that database, here rebuilt bit for bit on a new machine. It is not signed off, for the open items above. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it; 1.3 changes the hand-off views alone. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
 
-CI (`.ci/run`, which calls `make test`) was rehearsed on clean clones with an empty HOME: bafa649, 11 passed, 0 failed, in 22.7 minutes on 4 threads beside other runs; ecca486, 11 passed in 16.4 minutes on 6 threads. The commits after bafa649 change documents and records only.
+CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of aeb01fa with an empty HOME: 11 passed, 0 failed, in 18.3 minutes on 8 threads beside the two-engine timing. The commits after aeb01fa change documents and records only.
 
 ## Commands
 
