@@ -40,8 +40,8 @@
       "+test=back_to_back +cfg_phase_ns=3.45",
       "+test=short_pass",
       "+test=backpressure",
-      "+test=weight_overflow",
-      "+test=saturation",
+      "+test=errors",
+      "+test=next_job_errors +cfg_period_ns=20",
       "+test=core_reset",
       "+test=core_reset +cfg_period_ns=4.002",
       "+test=cfg_reset +cfg_phase_ns=3.55",

@@ -558,9 +558,13 @@ Done                   core to cfg   4-phase. The core's request stays up until 
                                      is not lost across a cfg reset.
 Counter read           both ways     4-phase. The core captures all four counters into snapshot
                                      registers (no reset) on the request.
-Errors                 core to cfg   Four per-job levels, cleared at the start. The control side sets
-                                     its sticky bit on a rising edge. During a cfg reset the edge
-                                     detector follows the level, so no false event follows the reset.
+Errors                 core to cfg   A toggle per kind, which the core flips when the kind first
+                                     appears in a job. The control side sets its sticky bit on any
+                                     change of the synchronized toggle. A toggle changes at most once a
+                                     job and holds until a later job, which can start only after the
+                                     control side has taken this job's done, so no change is missed at
+                                     any clock ratio. During a cfg reset the change detector follows
+                                     the toggle, so no error raised before the release is reported.
 Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``,
                                      read by the control logic only through an ``sce_sync`` on
                                      ``cfg_clk``. In test mode the control logic reads the pin.
@@ -985,9 +989,10 @@ reviewed (Sokolovite-SCE design review).
   to the row scoreboard's limit.
 * The output FIFO reserves 4 words for each chunk, so at most 64 chunks are
   stored or reserved whatever their size.
-* A core error sets its STATUS bit at most once a job, because it crosses as a
-  per-job level. A bit cleared during a job is not set again by a second error
-  of the same kind in that job.
+* A core error sets its STATUS bit at most once a job, because only a kind's
+  first error in a job flips its toggle. A bit cleared during a job is not set
+  again by a second error of the same kind in that job; the next job's first
+  error of that kind sets it however soon after its start it comes.
 * Reads of the core counters while the core is in reset answer 0.
 * CONTROL.FLUSH drops the beats that producers still offer after a core reset
   (Sokolovite-SCE design review, row 14).

@@ -279,6 +279,24 @@ def saturation(rng):
     return layer, act_rows, weights
 
 
+def next_error(rng):
+    # the layer of the lost-error case: run twice back to back, its first weight chunk (index 0, lane 0) of nine
+    # set mask bits raises WGT_OVERFLOW within a few cycles of each job's start
+    layer = Layer(in_width=3, in_chunks=1, kernel=1, stride=1, out_rows=1, scale=1, shift=0, threshold=0)
+    act_rows = random_rows(rng, layer, limit=8)
+    weights = random_weights(rng, layer, limit=8)
+    weights[0][0] = make_chunk(rng, choose_bits(rng, 9), limit=8)
+    for lane_chunks in weights[1:]:
+        for lane, chunk in enumerate(lane_chunks):
+            if chunk.mask.bit_count() > 8:
+                lane_chunks[lane] = make_chunk(rng, choose_bits(rng, 8), limit=8)
+    first = model.run_job(layer, LANES, act_rows, weights)
+    require(first.errors == model.WGT_OVERFLOW, "next_error must raise WGT_OVERFLOW only")
+    values = [value for row in first.outputs for chunk in row for value in chunk.channels()]
+    require(0 in values and any(values), "next_error needs zero and nonzero outputs")
+    return layer, act_rows, weights
+
+
 CASES = (
     ("workload", 0x5CE00001, workload),
     ("rate3", 0x5CE00002, rate3),
@@ -301,6 +319,7 @@ CASES = (
     ("weight_overflow", 0x5CE00051, weight_overflow),
     ("saturation", 0x5CE00052, saturation),
     ("small", 0x5CE00061, random_job(Layer(in_width=5, in_chunks=1, kernel=3, stride=1, out_rows=2), pad=1)),
+    ("next_error", 0x5CE00071, next_error),
 )
 
 

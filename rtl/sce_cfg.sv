@@ -82,7 +82,9 @@ module sce_cfg #(
     logic        done_request_synced;
     logic        done_ack;
     logic        done_event;
-    logic [3:0]  error_level;
+    logic [3:0]  error_raised;
+    logic [3:0]  error_raised_next;
+    logic [3:0]  error_toggle;
     logic [3:0]  error_synced;
     logic [3:0]  error_previous;
     logic [3:0]  error_event;
@@ -205,7 +207,7 @@ module sce_cfg #(
         sce_sync u_error_sync (
             .clk   (cfg_clk),
             .rst_n (core_rst_n_cfg),
-            .d     (error_level[i]),
+            .d     (error_toggle[i]),
             .q     (error_synced[i])
         );
     end
@@ -357,8 +359,12 @@ module sce_cfg #(
     assign done_event = done_request_synced & ~done_ack & core_rst_n_cfg;
 
     // core errors
-    // The previous value also follows the level during a cfg reset, so the
-    // errors of a running job are not reported again after it.
+    // Each change of a synchronized toggle is one job's first error of its
+    // kind. A change is seen at whatever cfg_clk period, because the toggle
+    // holds its new value until the kind first appears in a later job, and
+    // that job can start only after this side has taken the earlier job's
+    // done. The previous value also follows the toggle during a cfg reset, so
+    // errors raised before the reset's release are not reported after it.
     always_ff @(posedge cfg_clk) begin
         if (core_in_reset) begin
             error_previous <= '0;
@@ -367,7 +373,7 @@ module sce_cfg #(
         end
     end
 
-    assign error_event = error_synced & ~error_previous & {4{core_rst_n_cfg}};
+    assign error_event = (error_synced ^ error_previous) & {4{core_rst_n_cfg}};
 
     // busy
     // A done that arrives while a start is still waiting for the core belongs
@@ -589,12 +595,22 @@ module sce_cfg #(
         end
     end
 
-    // per-job error levels
+    // per-job errors
+    // error_raised holds the kinds that the running job has raised and is
+    // cleared at the start. A kind's toggle flips when the kind first appears
+    // in a job, so it changes at most once a job and never returns to a value
+    // that the control side could miss.
+    assign error_raised_next = start_take
+                             ? 4'd0
+                             : error_raised | {err_wgt_frame, err_act_frame, err_acc_saturated, err_wgt_overflow};
+
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n || start_take) begin
-            error_level <= '0;
+        if (!core_rst_n) begin
+            error_raised <= '0;
+            error_toggle <= '0;
         end else begin
-            error_level <= error_level | {err_wgt_frame, err_act_frame, err_acc_saturated, err_wgt_overflow};
+            error_raised <= error_raised_next;
+            error_toggle <= error_toggle ^ (error_raised_next & ~error_raised);
         end
     end
 

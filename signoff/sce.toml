@@ -41,8 +41,8 @@ reason = "scan flip-flops are swapped and stitched after the floorplan; function
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.done_ack", "u_cfg.done_request", "u_cfg.error_level", "u_cfg.flush", "u_cfg.read_ack", "u_cfg.read_request", "u_cfg.start_ack", "u_cfg.start_request", "u_cfg.u_core_reset_flag_sync.q"]
-reason = "four-phase handshakes of the start, done and counter read, the core's sticky error levels, the flush level, and the core-reset flag as the control logic sees it, which the core waits on after its own reset, each through a two-stage sce_sync"
+from = ["u_cfg.done_ack", "u_cfg.done_request", "u_cfg.error_toggle", "u_cfg.flush", "u_cfg.read_ack", "u_cfg.read_request", "u_cfg.start_ack", "u_cfg.start_request", "u_cfg.u_core_reset_flag_sync.q"]
+reason = "four-phase handshakes of the start, done and counter read, the core's per-kind error toggles, the flush level, and the core-reset flag as the control logic sees it, which the core waits on after its own reset, each through a two-stage sce_sync"
 
 [[crossing]]
 scheme = "reset"

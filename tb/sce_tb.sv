@@ -1095,6 +1095,104 @@ module sce_tb;
     clear_status();
   endtask
 
+  // A job's first error of a kind is reported even when the job before it raised the same kind and software cleared
+  // the bit between the two jobs. The second job's beats are offered as soon as the first job's have been taken, so
+  // they wait at the ports, and the second job raises its error within a few core cycles of its start, sooner than a
+  // cfg_clk period at 20 ns. A start_period above 0 is cfg_clk's period from the edge before the second start's write
+  // to the one after its acknowledge.
+  // the end of a job whose counters are left unread: the sink checks its outputs, and STATUS its error bits
+  task automatic finish_error_job(input string which);
+    logic [31:0] status;
+    int polls = 0;
+    wait_streams();
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status & DONE) == 0 && polls < 50);
+    if ((status & DONE) == 0) fail($sformatf("%s %s: DONE not set 50 reads after the last output beat", case_name, which));
+    if ((status & BUSY) != 0) fail($sformatf("%s %s: BUSY still set with DONE", case_name, which));
+    expect_equal({case_name, " ", which, " error bits"}, status & ERROR_BITS, job_words[12]);
+    expect_equal({case_name, " ", which, " start and reset flags"},
+                 status & (START_REFUSED | CONFIG_ERROR | CORE_RESET | CORE_IN_RESET), 0);
+  endtask
+
+  task automatic next_job_error_pair(input logic [31:0] kind, input real start_period);
+    logic [31:0] status;
+    logic [31:0] raised;
+    real period;
+    raised = job_words[12];
+    if ((raised & kind) == 0) fatal($sformatf("%s does not raise the error 0x%03h", case_name, kind));
+    clear_status();
+    cfg_write(ADDR_IRQ_ENABLE, kind);
+    start_job(1'b1, 1'b1);
+    wait_streams();
+    arm_act(act_total);
+    arm_wgt(wgt_total);
+    finish_error_job("first job");
+    cfg_wait(1);
+    if (!cfg_irq) fail($sformatf("%s first job: cfg_irq low with error 0x%03h set and enabled", case_name, kind));
+    cfg_write(ADDR_STATUS, DONE | raised);
+    read_status(status);
+    expect_equal({case_name, " STATUS after clearing DONE and the errors"}, status & (BUSY | DONE | ERROR_BITS), 0);
+    if (cfg_irq) fail($sformatf("%s: cfg_irq high after error 0x%03h was cleared", case_name, kind));
+    period = cfg_period;
+    if (start_period > 0.0) cfg_period = start_period;
+    start_job(1'b0, 1'b0);
+    cfg_period = period;
+    finish_error_job("second job");
+    cfg_wait(1);
+    if (!cfg_irq) fail($sformatf("%s second job: cfg_irq low with error 0x%03h set and enabled", case_name, kind));
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    clear_status();
+    $display("%s twice with error 0x%03h, cfg_clk at %0.2f ns around the second start: %s", case_name, kind,
+             start_period > 0.0 ? start_period : cfg_period, errors == job_errors ? "pass" : "fail");
+  endtask
+
+  // the three kinds that a job's first beats raise, each in a pair of jobs of the next_error case
+  task automatic next_job_port_errors(input real start_period);
+    int row_end;
+    load_case("next_error");
+    write_layer_of("next_error");
+    next_job_error_pair(WGT_OVERFLOW, start_period);
+
+    load_case("next_error");
+    row_end = 0;
+    while (row_end < act_total && act_beats[row_end][128] == 1'b0) row_end++;
+    if (row_end == 0) fatal("next_error: its first activation beat already ends a row");
+    act_beats[row_end][128] = 1'b0;
+    act_beats[0][128] = 1'b1;
+    job_words[12] = job_words[12] | ACT_FRAME;
+    next_job_error_pair(ACT_FRAME, start_period);
+
+    load_case("next_error");
+    wgt_beats[wgt_total - 1][128] = 1'b0;
+    wgt_beats[0][128] = 1'b1;
+    job_words[12] = job_words[12] | WGT_FRAME;
+    next_job_error_pair(WGT_FRAME, start_period);
+  endtask
+
+  // A clip needs 512 products in one accumulator, so the whole weight set of 2,048 chunks comes before the first one
+  // (4,435 core cycles after the start in the saturation case), and only a cfg_clk period longer than that can fall
+  // between a job's start and its first clip. After the three kinds at the run's cfg_clk, all four kinds are run with
+  // cfg_clk at 6 us around the second start, the slowest that the bench uses, and at the run's period elsewhere.
+  localparam real SLOW_CFG_PERIOD = 6000.0;
+
+  task automatic test_next_job_errors();
+    no_stalls();
+    next_job_port_errors(0.0);
+    next_job_port_errors(SLOW_CFG_PERIOD);
+    load_case("saturation");
+    write_layer_of("saturation");
+    next_job_error_pair(ACC_SATURATED, SLOW_CFG_PERIOD);
+  endtask
+
+  // every error kind in a job of its own, the weight and framing errors also with input stalls
+  task automatic test_errors();
+    test_weight_overflow();
+    no_stalls();
+    run_case("saturation", 1'b0);
+  endtask
+
   // phases of the core reset run, each a reset in mid-traffic
   // the flag reaches STATUS through a synchronizer, so the read is sampled at the fourth cfg_clk edge after the fall
   task automatic core_reset_checks(input bit refused_start, input string next_case);
@@ -1941,6 +2039,8 @@ module sce_tb;
         no_stalls();
         run_case("saturation", 1'b0);
       end
+      "errors": test_errors();
+      "next_job_errors": test_next_job_errors();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "stale_beats_after_reset": stale_beats_after_reset();
