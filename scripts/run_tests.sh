@@ -29,6 +29,7 @@ run cases make cases-check
 run signoff-function make function
 run xcheck make xcheck
 run xcheck-bad make xcheck-bad
+run next-error-bad make next-error-bad
 run async-reads make async-reads
 run async-reads-bad make async-reads-bad
 run flow-ci make flow-ci
