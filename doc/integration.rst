@@ -62,7 +62,9 @@ after the release, which needs more than two ``core_clk`` periods. A change of
 CONTROL.FLUSH reaches the stream ports within four ``core_clk`` cycles, and a
 beat offered once ``cfg_ack`` of the write that clears it has been seen is kept
 only with more than four. In scan shift both clocks run at 10 ns, and the
-crossings carry nothing.
+crossings carry nothing. Either clock may be stopped between its edges for any
+time. Work that needs the stopped clock waits and nothing is lost, and an access
+that crosses into the core is acknowledged only once ``core_clk`` runs.
 
 Resets
 ~~~~~~
@@ -418,6 +420,9 @@ Mode        ``scan_en``  ``test_mode``    Clocks
 functional  0            0                functional periods
 shift       1            1                both at the shift period (10 ns)
 ==========  ===========  ===============  =====================================
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, jobs run as in functional mode,
+and the reset pins act directly (Sokolovite-SCE interface, Resets).
 
 ``scan_en`` also opens every clock gate. With ``test_mode`` at 1 the reset pins
 act directly on the flip-flops, without the synchronizers, so the tester

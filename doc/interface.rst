@@ -151,16 +151,17 @@ Protocol
    ``cfg_wdata`` and holds all four until it sees ``cfg_ack``.
 2. The port raises ``cfg_ack`` for exactly one ``cfg_clk`` cycle. For a read,
    ``cfg_rdata`` holds the data in that cycle. ``cfg_rdata`` is 0 in every
-   other cycle, and has no meaning in the acknowledge cycle of a write.
+   other cycle, and has no meaning in the acknowledge cycle of a write. A read
+   returns the value held just before the edge that raises ``cfg_ack``.
 3. At the edge at which the requester sees ``cfg_ack`` it lowers ``cfg_req`` or
    presents the next request. The port ignores ``cfg_req`` in the cycle in
    which ``cfg_ack`` is high.
 
-An access is acknowledged no earlier than the cycle after the edge at which
-``cfg_req`` is first sampled high, and within 64 ``cfg_clk`` cycles, except a
-start or a layer write that waits behind a start (see Conflicts and order). Reads of
-the core counters take longer than local accesses because they cross into the
-core. Addresses are byte addresses. An address that is not listed below,
+A read of the core counters while CORE_IN_RESET is 0 crosses into the core and
+is acknowledged within 64 ``cfg_clk`` cycles. A start or a layer write that
+waits behind a start is acknowledged when the start crossing ends (see
+Conflicts and order). Every other access is acknowledged in the cycle after the
+edge at which ``cfg_req`` is first sampled high. Addresses are byte addresses. An address that is not listed below,
 including any address whose two low bits are not 0 and everything from 0x0040
 up, reads 0, ignores writes and is acknowledged.
 
@@ -245,10 +246,13 @@ Bit  Name            Access  Set when
 ===  ==============  ======  ========================================================
 
 Writing 1 to a W1C bit clears it. When a bit is set and cleared in the same
-cycle, the set wins. Bits 8 to 11 are raised in the core, once per job for each
-kind, and cross to the control side as levels that are cleared at the next
-start. A bit cleared during a job is therefore not set again by a second error
-of the same kind in that job.
+cycle, the set wins. DONE is set at most five ``cfg_clk`` cycles after the last
+output beat has been accepted, and at most eight after the START write was
+acknowledged, whichever is later. Bits 8 to 11 are raised in the core, once per
+job for each kind: a job's first error of a kind sets its bit however soon
+after the job's start it comes, and a bit cleared during a job is not set again
+by a second error of the same kind in that job. A job's error bits are set no
+later than its DONE.
 
 IRQ_ENABLE
 ~~~~~~~~~~
@@ -283,12 +287,17 @@ Counters
 Register       Counts
 =============  =================================================================
 CYCLES         ``core_clk`` cycles from the start's arrival in the core to the
-               job's done
+               job's done. The start arrives in the core within four
+               ``core_clk`` cycles of the ``cfg_clk`` edge that acknowledges
+               START, or within five of the edge that sets DONE of a job that
+               it waited behind
 MATCHED_MACS   valid products of the job, in every lane and pass, discarded
                channels included
-STALL_CYCLES   compute cycles in which a step could have been launched but none
-               was available (rows not yet written, or no output room)
-MAC_CYCLES     cycles from the job's first multiply to its last, inclusive
+STALL_CYCLES   cycles from the end of the weight phase to the launch of the last
+               step in which the step interval had elapsed but the next step
+               waited for its rows or for output room
+MAC_CYCLES     cycles from the job's first multiply to its last, inclusive; 0
+               for a job without a matched pair
 =============  =================================================================
 
 The counters are cleared at each job's start, hold their values after the
@@ -318,8 +327,9 @@ Start in the cycle in which a job's done reaches the  Refused, because BUSY is c
 control side                                          cycle. START_REFUSED is set. A start written after BUSY
                                                       has read 0, or DONE 1, is taken.
 Start after a cfg reset that came while the core was  Not acknowledged until that acknowledge has crossed
-acknowledging an earlier start                        back, within four ``cfg_clk`` cycles of the reset's first
-                                                      edge, then accepted or refused as at any other time.
+acknowledging an earlier start                        back, within four ``cfg_clk`` cycles of the first
+                                                      ``cfg_clk`` edge after ``cfg_rst_n`` falls, then
+                                                      accepted or refused as at any other time.
 Start while CORE_IN_RESET                             Refused. START_REFUSED is set.
 Start in the first cycles of a core reset, before     Accepted (BUSY reads 1), then aborted when the flag
 CORE_IN_RESET reads 1                                 arrives. BUSY clears, CORE_RESET is set, and no job runs
@@ -342,7 +352,7 @@ Weight beat outside the weight phase                  Not accepted (``s_wgt_trea
                                                       job's weight phase.
 Activation beat outside the activation window         Not accepted. It waits for the next job.
 Set and clear of a STATUS bit in the same cycle       The set wins and the bit reads 1.
-Read of a counter while CORE_IN_RESET is 1            Answered with 0 at once.
+Read of a counter while CORE_IN_RESET is 1            Answered with 0, as a local register.
 Counter read pending when a core reset arrives        Answered with 0 when the flag arrives. A read that the
                                                       core answered before its reset returns that snapshot
                                                       if the answer reaches the control side first.
@@ -385,8 +395,10 @@ Job                           abandoned. Memory contents undefined,       a runn
                               FLUSH or the next job
 Registers                     control registers kept, STATUS bits         registers 0x0000 to 0x002C return to
                               already set stay set. Counters and          their reset values. Counters kept. Errors
-                              per-job errors in the core cleared          of the running job raised before the
-                                                                          release are not reported
+                              per-job errors in the core cleared          of the running job raised three or more
+                                                                          ``cfg_clk`` cycles before the release
+                                                                          are not reported, and those raised
+                                                                          later may be
 Control side                  the core-reset flag is set with the pin     BUSY reads 0
                               and released at the second ``cfg_clk``
                               edge with the pin high. The control
@@ -403,7 +415,7 @@ is low, and none on the control port at a ``cfg_clk`` edge while ``cfg_rst_n``
 is low, except at an edge within 1.0 ns of the fall, where the outcome is not
 defined. A core reset pulse shorter than a ``cfg_clk`` period still sets the
 flag, so CORE_RESET always records it. A start written in the first
-``cfg_clk`` cycle after the flag is released is accepted and runs.
+``cfg_clk`` cycle in which CORE_IN_RESET reads 0 is accepted and runs.
 
 When both resets are released together, as at power-on, CORE_RESET may read 1
 after the cfg release, because the flag can still be set then. Software clears

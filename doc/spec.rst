@@ -564,7 +564,8 @@ Errors                 core to cfg   A toggle per kind, which the core flips whe
                                      job and holds until a later job, which can start only after the
                                      control side has taken this job's done, so no change is missed at
                                      any clock ratio. During a cfg reset the change detector follows
-                                     the toggle, so no error raised before the release is reported.
+                                     the toggle, so an error that has crossed by the release is not
+                                     reported (Sokolovite-SCE interface, Resets).
 Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``,
                                      read by the control logic only through an ``sce_sync`` on
                                      ``cfg_clk``. In test mode the control logic reads the pin.
