@@ -37,11 +37,17 @@ export IO_PLACER_V = M5
 # The stock adder map builds every adder from full and half adder cells
 # (FAx1, HAxp5), which are slow at SS. Without it, and without the ABC pass
 # inside synth, the adders and multipliers are mapped once by the flow's ABC
-# script, which maps for delay.
+# script, which maps for delay. -booth builds every multiplier as radix-4
+# Booth partial products summed by an adder tree before ABC: ABC's own
+# restructuring of the array multipliers left the requantizer's products of
+# a 24-bit value and a scale byte between +107.8 and -3.9 ps of slack at SS
+# without wires as the rest of the netlist changed (one control-logic change
+# moved them by 112 ps); with -booth the same RTL gives +136.8 ps, and the
+# netlist's worst path is an output port's.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 export ABC_AREA = 0
 export TIEHI_CELL_AND_PORT = $(TIE_HIGH)
 export TIELO_CELL_AND_PORT = $(TIE_LOW)
