@@ -409,7 +409,10 @@ wrappers               ``sce_sram_*``, ``sce_clock_gate``, ``sce_sync``,
 
 The block is planned at 65,077 standard cells, the count of its flat synthesis
 at ``LANES = 8`` (``make flow-yosys``, 65,094 cells with the 17 macros in
-``synth_stat.txt`` of the flow's reports). The first plan estimated the units
+``synth_stat.txt`` of the flow's reports) on the RTL and settings of commit
+cbf053b. Since the multipliers are built as Booth trees (``SYNTH_ARGS`` in
+``flow/config.mk``), flat synthesis gives 64,188 standard cells (64,205 with
+the macros, run r13). The first plan estimated the units
 at 47,200 cells and the block at about 48,000, the requirement's figure. Those
 estimates were low, and the function was neither padded nor cut to meet them.
 
