@@ -166,7 +166,7 @@ port-register skew, core_clk at SS      24.7 ps (at most 50)              24.7 p
 IR drop VDD / VSS                       1.24% / 1.32% (9.2 mV)            1.24% / 1.32% (9.2 mV)
 DRC, judged markers                     0                                 0
 power on the workload                   105.7 mW                          105.7 mW
-cells, area, utilization                67,974, 9,220.3 um2, 55.1%       68,010, 9,222.2 um2, 55.1%
+cells, area, utilization                67,974, 9,220.3 um2, 55.1%        68,010, 9,222.2 um2, 55.1%
 mutants, coverage                       29 of 30, 99.6% / 99.2%           29 of 30, 99.6% / 99.2%
 ======================================  ================================  ================================
 
