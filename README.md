@@ -61,7 +61,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 Release 1.3 is commit aeb01fa: `signoff run signoff/sce.toml --release` on the r11 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r11's recorded figures compared), and `make handoff` from a clean checkout of it built the views (run record `runs/r12_handoff_models.rst`). Its RTL predates the error crossing's change, so its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. No release holds run r13's layout yet: `make signoff` of r13 built its views and compared them (`runs/r13_error_crossing.rst`), but the release bars were not run on them. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before 1.3. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
 
-CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of fa6ea03 with an empty HOME: 12 passed, 0 failed, in 11.1 minutes on 6 threads beside the flow. The commits after fa6ea03 change documents, records and `runs/signoff.csv` only.
+CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 4d29c01 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 10.0 minutes on 8 threads. The commit after it changes this line only.
 
 ## Commands
 
