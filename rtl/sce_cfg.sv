@@ -364,7 +364,9 @@ module sce_cfg #(
     // holds its new value until the kind first appears in a later job, and
     // that job can start only after this side has taken the earlier job's
     // done. The previous value also follows the toggle during a cfg reset, so
-    // errors raised before the reset's release are not reported after it.
+    // an error whose toggle has crossed by the release (one raised three or
+    // more cfg_clk cycles before it) is not reported after it; one raised
+    // later may be (Sokolovite-SCE interface, Resets).
     always_ff @(posedge cfg_clk) begin
         if (core_in_reset) begin
             error_previous <= '0;
