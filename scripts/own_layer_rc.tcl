@@ -53,7 +53,10 @@ dict set table clock [list [expr {[est::wire_clk_capacitance $scene] * 1e9}] \
 # flow's set_layer_rc value and at least SCE_RC_MIN_NETS (20) nets count. The
 # set_wire_rc signal and clock values are compared the same way with every
 # signal net and every clock net. Resistance is printed for reference only,
-# because the extracted figure includes the vias.
+# because the extracted figure includes the vias. Beside each figure the check
+# prints the half-width of its 95% sampling interval (1.96 standard errors of
+# the ratio of sums, from the nets' spread about it), for reference: the
+# verdict rests on the figure alone.
 
 # extracted nets
 set file [open $::env(SCE_OWN_NETS)]
@@ -63,12 +66,13 @@ if {[lrange $header 0 3] ne {net use cap res} || [llength $layers] == 0} {
     error "unexpected header in $::env(SCE_OWN_NETS)"
 }
 foreach key [concat $checked_layers signal clock] {
-    dict set sums $key {0 0.0 0.0 0.0}
+    dict set sums $key {0 0.0 0.0 0.0 0.0 0.0 0.0}
 }
 proc add {key cap res length} {
     global sums
-    lassign [dict get $sums $key] nets caps resistances lengths
-    dict set sums $key [list [incr nets] [expr {$caps + $cap}] [expr {$resistances + $res}] [expr {$lengths + $length}]]
+    lassign [dict get $sums $key] nets caps resistances lengths cc cl ll
+    dict set sums $key [list [incr nets] [expr {$caps + $cap}] [expr {$resistances + $res}] [expr {$lengths + $length}] \
+        [expr {$cc + $cap * $cap}] [expr {$cl + $cap * $length}] [expr {$ll + $length * $length}]]
 }
 set rows 0
 while {[gets $file line] >= 0} {
@@ -97,7 +101,7 @@ if {$rows == 0} {
 # comparison
 foreach key [concat $checked_layers signal clock] {
     lassign [dict get $table $key] table_cap table_res
-    lassign [dict get $sums $key] nets caps resistances lengths
+    lassign [dict get $sums $key] nets caps resistances lengths cc cl ll
     if {$nets < ($key in {signal clock} ? 1 : $min_nets)} {
         puts "FAIL layer_rc_$key $nets nets (at least $min_nets nets of $min_length um with [expr {round(100 * $share_needed)}]% on the layer)"
         incr failures
@@ -105,8 +109,10 @@ foreach key [concat $checked_layers signal clock] {
     }
     set cap [expr {$caps / $lengths}]
     set deviation [expr {100.0 * ($cap / $table_cap - 1)}]
-    puts [format "layer_rc: %s extracted %.4f fF/um and %.1f ohm/um over %d nets, %.0f um; table %.4f fF/um and %.1f ohm/um" \
-        $key $cap [expr {$resistances / $lengths}] $nets $lengths $table_cap $table_res]
+    set spread [expr {max(0.0, $cc - 2 * $cap * $cl + $cap * $cap * $ll)}]
+    set interval [expr {$nets > 1 ? 196.0 * sqrt($nets / ($nets - 1.0) * $spread) / $lengths / $table_cap : 0.0}]
+    puts [format "layer_rc: %s extracted %.4f fF/um and %.1f ohm/um over %d nets, %.0f um; table %.4f fF/um and %.1f ohm/um; sampling interval +-%.1f%%" \
+        $key $cap [expr {$resistances / $lengths}] $nets $lengths $table_cap $table_res $interval]
     if {abs($deviation) <= $limit} {
         puts [format "PASS layer_rc_%s %+.1f%%" $key $deviation]
     } else {
