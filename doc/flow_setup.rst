@@ -444,24 +444,24 @@ the correction) and with OpenRCX, one corner loaded at a time. Each
 difference is split into the launch clock (or the input's reference clock
 pin), the data path and the capture clock:
 
-===============================================  ======  ==========  =========  ======================  ==========================================
-Endpoint (start point), r10                      Corner  Extracted   Estimate,  Corrected less          Cause
-                                                         (ps)        corrected  extracted: launch,
-                                                                     (ps)       data, capture (ps)
-===============================================  ======  ==========  =========  ======================  ==========================================
-``u_out_pack.beat_tail[0]`` SI (``scan_in[14]``)  SS      3.5         15.3       +26.7, +17.9, +32.8     the scan input's long net, 17.9 ps slower
-                                                                                                        in the estimate
-``g_lane[2].u_lane.acc[7]`` SI (``scan_in[9]``)   SS      17.7        23.1       +26.7, +13.2, +34.4     the same
-``g_lane[4].u_lane.current_prefix[41]`` SI        SS      23.9        37.3       +36.6, +0.5, +23.7      launch and capture on different branches:
-(``u_cfg.snapshot_stalls[8]``)                                                                          the estimate reads launch 12.9 ps later
-``g_requant[0].u_requant.select_scale[0]`` SI     SS      30.9        31.9       +27.4, +0.1, +26.5      none (one branch)
-``g_requant[0].u_requant.select_scale[3]`` SI     SS      32.7        32.6       +26.5, 0.0, +26.6       none
-``g_lane[4].u_lane.current_prefix[41]`` SI        FF      7.8         15.4       +21.4, +0.6, +14.3      branches, as at SS
-``u_out_pack.u_out_value.u_macro`` wd_in[58]      FF      10.2        14.7       +15.7, +2.6, +13.8      branches and 2.6 ps of data
-``u_out_pack.u_out_value.u_macro`` wd_in[57]      FF      10.8        15.8       +15.4, +3.4, +13.8      the same
-``u_out_pack.u_out_value.u_macro`` wd_in[61]      FF      11.3        16.5       +16.0, +3.0, +13.8      the same
-``g_lane[1].u_lane.current_prefix[37]`` SI        FF      11.5        14.9       +18.2, -0.2, +14.6      branches
-===============================================  ======  ==========  =========  ======================  ==========================================
+==================================================  ======  ==========  =========  ======================  ==========================================
+Endpoint (start point), r10                         Corner  Extracted   Estimate,  Corrected less          Cause
+                                                            (ps)        corrected  extracted: launch,
+                                                                        (ps)       data, capture (ps)
+==================================================  ======  ==========  =========  ======================  ==========================================
+``u_out_pack.beat_tail[0]`` SI (``scan_in[14]``)     SS      3.5         15.3       +26.7, +17.9, +32.8     the scan input's long net, 17.9 ps slower
+                                                                                                            in the estimate
+``g_lane[2].u_lane.acc[7]`` SI (``scan_in[9]``)      SS      17.7        23.1       +26.7, +13.2, +34.4     the same
+``g_lane[4].u_lane.current_prefix[41]`` SI           SS      23.9        37.3       +36.6, +0.5, +23.7      launch and capture on different branches:
+(``u_cfg.snapshot_stalls[8]``)                                                                              the estimate reads launch 12.9 ps later
+``g_requant[0].u_requant.select_scale[0]`` SI        SS      30.9        31.9       +27.4, +0.1, +26.5      none (one branch)
+``g_requant[0].u_requant.select_scale[3]`` SI        SS      32.7        32.6       +26.5, 0.0, +26.6       none
+``g_lane[4].u_lane.current_prefix[41]`` SI           FF      7.8         15.4       +21.4, +0.6, +14.3      branches, as at SS
+``u_out_pack.u_out_value.u_macro`` wd_in[58]         FF      10.2        14.7       +15.7, +2.6, +13.8      branches and 2.6 ps of data
+``u_out_pack.u_out_value.u_macro`` wd_in[57]         FF      10.8        15.8       +15.4, +3.4, +13.8      the same
+``u_out_pack.u_out_value.u_macro`` wd_in[61]         FF      11.3        16.5       +16.0, +3.0, +13.8      the same
+``g_lane[1].u_lane.current_prefix[37]`` SI           FF      11.5        14.9       +18.2, -0.2, +14.6      branches
+==================================================  ======  ==========  =========  ======================  ==========================================
 
 The estimate reads the whole clock tree 15 to 37 ps late, which cancels
 where launch and capture share a branch and leaves up to 13 ps where they do

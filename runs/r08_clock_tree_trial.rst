@@ -1,5 +1,5 @@
 r08: designed clock distribution, tried at the tree stage
-========================================================
+=========================================================
 
 The r07 tree is the tree builder's own H-tree from the west pin. Its 109 clock
 gates are the sinks of a first-level tree of their own, each drives a tree of

@@ -1,5 +1,5 @@
 r09: closing pass with the designed clock distribution, signed off
-=================================================================
+==================================================================
 
 This run is ``make signoff`` on a clean clone of commit f21f505 with an empty
 build folder, at the default 8 threads: the flow from synthesis to GDS, the
@@ -137,29 +137,29 @@ the output packer's beat, and no ``cfg_clk`` pin is near the limit.
 Own checks
 ----------
 
-=====================================  ===========================  ========================
-Check                                  r09                          Target
-=====================================  ===========================  ========================
-SLVT share                             7.4%                         at most 32%
-utilization                            55.1%                        at most 70%
-layer RC M2 to M6                      +0.5, +0.2, +1.5, +0.9,      within 5%
+=====================================  =============================  ========================
+Check                                  r09                            Target
+=====================================  =============================  ========================
+SLVT share                             7.4%                           at most 32%
+utilization                            55.1%                          at most 70%
+layer RC M2 to M6                      +0.5, +0.2, +1.5, +0.9,        within 5%
                                        +0.5%
-layer RC, unassigned and clock wire    +0.7%, +2.6%                 within 5%
-layer RC M7                            1 net, not measurable        20 nets
-correlation, 500 worst                 3.9% median, 4.9% p95        5% and 10%
-stage margins, placement               max 243.6 ps, 1 outside      60 ps
-stage margins, clock tree              max 37.1 ps, 0 outside       40 ps
-stage margins, global route            max 36.2 ps, 84 outside      25 ps
-core_clk at the tree stage, SS         344.4 to 428.8 ps, skew 84.4 300 to 450, at most 100
-core_clk at the tree stage, FF         222.2 to 293.4 ps, skew 71.2 190 to 300, at most 75
-core_clk extracted, SS                 292.4 to 341.7 ps, skew 49.3 300 to 450, at most 100
-core_clk extracted, FF                 178.4 to 216.9 ps, skew 38.6 190 to 300, at most 75
-cfg_clk extracted, SS and FF           173.0 to 197.2 and 100.2 to  170 to 280 and 100 to
-                                       119.8 ps, skew 24.2 and 19.6 190, 60 and 45
-floorplan and scan rules               pass                         every rule
-scan shift, 16 chains                  pass                         every chain
-LEF pins of the hand-off abstract      517 pins agree               every pin
-=====================================  ===========================  ========================
+layer RC, unassigned and clock wire    +0.7%, +2.6%                   within 5%
+layer RC M7                            1 net, not measurable          20 nets
+correlation, 500 worst                 3.9% median, 4.9% p95          5% and 10%
+stage margins, placement               max 243.6 ps, 1 outside        60 ps
+stage margins, clock tree              max 37.1 ps, 0 outside         40 ps
+stage margins, global route            max 36.2 ps, 84 outside        25 ps
+core_clk at the tree stage, SS         344.4 to 428.8 ps, skew 84.4   300 to 450, at most 100
+core_clk at the tree stage, FF         222.2 to 293.4 ps, skew 71.2   190 to 300, at most 75
+core_clk extracted, SS                 292.4 to 341.7 ps, skew 49.3   300 to 450, at most 100
+core_clk extracted, FF                 178.4 to 216.9 ps, skew 38.6   190 to 300, at most 75
+cfg_clk extracted, SS and FF           173.0 to 197.2 and 100.2 to    170 to 280 and 100 to
+                                       119.8 ps, skew 24.2 and 19.6   190, 60 and 45
+floorplan and scan rules               pass                           every rule
+scan shift, 16 chains                  pass                           every chain
+LEF pins of the hand-off abstract      517 pins agree                 every pin
+=====================================  =============================  ========================
 
 The extracted tree is faster than its placement estimate by 30 to 50 ps, the
 same bias that the correlation check sees at the startpoints (the

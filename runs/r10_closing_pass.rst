@@ -1,5 +1,5 @@
 r10: closing pass with the clock wire fitted to the long clock nets
-==================================================================
+===================================================================
 
 This run is ``make signoff`` on a clean clone of commit 2883ee3 with an empty
 build folder, at the default 8 threads: the flow from synthesis to GDS, the
