@@ -158,31 +158,36 @@ project's table again. The table has three parts, each used by one estimate:
 
 * The routing layers M2 to M7, used by the global route's estimate. The
   platform's ``setRC.tcl`` is loaded and the capacitance of M2 to M6 scaled by
-  the factors below, fitted on the routed block of r05. Resistance and the vias
+  the factors below: those fitted on the routed block of r05, times one plus
+  the mean error that the layer RC check read with them on r09, r10, r11 and
+  r13 (M2 -2.4%, M3 +0.4%, M4 +1.2%, M5 +2.7%, M6 +0.9%). Resistance and the vias
   stay as the platform gives them (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6
   and V7 8.2 ohm, V8 6.3 ohm), which the sign-off extraction sets too.
 * Unassigned signal wire (``set_wire_rc -signal``), used by placement and the
-  tree stage for nets that have no layer yet: the mean OpenRCX figures of every
-  signal net of r07, vias included (55.7 ohm/um, 0.1634 fF/um).
+  tree stage for nets that have no layer yet: the mean OpenRCX capacitance of
+  every signal net of r07, vias included (0.1634 fF/um), and the OpenRCX
+  resistance of r13's signal nets of at least 40 um (36.6 ohm/um), from r14 on.
+  Up to r13 the resistance was the mean of every signal net of r07
+  (55.7 ohm/um).
 * Clock wire (``set_wire_rc -clock``), used by the tree builder to size its
   levels and by every estimate of the tree before global route: the mean
   OpenRCX capacitance of every clock net of r09 (0.1517 fF/um) and the OpenRCX
   resistance of r09's clock nets of at least 40 um (28.4 ohm/um), from r10 on.
 
-=============  ==========  ==============  ======  ==============
-Wire           Resistance  Capacitance,    Factor  Capacitance in
-               (ohm/um)    platform        (r05)   the flow
-                           (fF/um)                 (fF/um)
-=============  ==========  ==============  ======  ==============
-M2             46.2        0.1845          0.871   0.1607
-M3             36.3        0.1540          0.967   0.1489
-M4             20.3        0.1894          0.923   0.1748
-M5             19.3        0.1716          0.862   0.1479
-M6             11.9        0.1761          0.860   0.1515
-M7             12.5        0.1470          1       0.1470
-unassigned     55.7        0.1733          r07     0.1634
-clock          28.4        0.1445          r09     0.1517
-=============  ==========  ==============  ======  ==============
+=============  ==========  ==============  ======  ======  ==============
+Wire           Resistance  Capacitance,    Factor  Factor  Capacitance in
+               (ohm/um)    platform        (r05)   (r14)   the flow
+                           (fF/um)                         (fF/um)
+=============  ==========  ==============  ======  ======  ==============
+M2             46.2        0.1845          0.871   0.850   0.1568
+M3             36.3        0.1540          0.967   0.971   0.1495
+M4             20.3        0.1894          0.923   0.934   0.1769
+M5             19.3        0.1716          0.862   0.885   0.1519
+M6             11.9        0.1761          0.860   0.868   0.1529
+M7             12.5        0.1470          1       1       0.1470
+unassigned     36.6        0.1733          r07     r07     0.1634
+clock          28.4        0.1445          r09     r09     0.1517
+=============  ==========  ==============  ======  ======  ==============
 
 The check (``scripts/own_layer_rc.tcl``, run by ``make own-checks``) measures
 the extracted figures as follows: OpenRCX extraction of the routed block with
@@ -192,7 +197,15 @@ the summed ground and coupling capacitance (pins excluded) over the summed
 length. Clock nets never count for a layer. The unassigned value is compared
 with every signal net and the clock value with every clock net. The check
 passes within 5% a layer with at least 20 nets. The extracted resistance
-includes the vias and is printed for reference only. The closing runs'
+includes the vias and is printed for reference only. Beside each figure the
+check prints the half-width of its 95% sampling interval (1.96 standard
+errors of the ratio of sums, from the spread of the nets about it), which
+does not enter the verdict. On r13 it was 5.8% on M2 (166 nets, 2,346 um)
+and 6.0% on M5 (88 nets, 2,776 um), against 1.4% on M3, 1.8% on M4 and 3.8%
+on M6: on M2 and M5 a single layout's sample cannot resolve the 5% limit, and
+with one table the two layers read +0.5 to -5.4% and +0.9 to +6.2% over r09 to
+r13. That scatter is why the factors were recentred on the mean of four runs
+rather than fitted again on one. The closing runs'
 figures are in Figures of the closing runs below. M7 carries too little
 signal wire on this block to be measured (one net at r09 and at r10): the
 global router fills M2 to M4 first and leaves M7 at 0.18% of its capacity
@@ -252,6 +265,36 @@ stays the mean of all clock nets, because it loads every leaf and the check
 holds it within 5%. On a rebuild of the tree from r09's placement with these
 figures, most of the rest lies in the trunk's first stage (62.9 ps estimated
 against 52.5 ps extracted on r09 at SS).
+
+The same holds for signal wire. On r13 the OpenRCX resistance of the signal
+nets falls with length while their capacitance stays level (``make layer-fit``
+on r13's routed block, the length groups of its report):
+
+=================  ======  ===========  ============
+Signal net length  Nets    R (ohm/um)   C (fF/um)
+=================  ======  ===========  ============
+under 5 um         52,049  109.6        0.1651
+5 to 10 um         5,110   63.9         0.1618
+10 to 20 um        3,802   55.8         0.1647
+20 to 40 um        3,065   48.3         0.1656
+40 to 80 um        2,103   39.8         0.1651
+80 um and above    451     28.3         0.1600
+all                66,580  55.3         0.1643
+40 um and above    2,554   36.6         0.1637
+=================  ======  ===========  ============
+
+Up to r13 placement and the tree stage estimated every unassigned signal wire
+with the all-net mean resistance (55.7 ohm/um, r07), which is that of the
+short nets and their vias, whose wire resistance adds little to a delay next
+to the driver's. The worst tree-stage endpoint of r13,
+``u_fetch.mask_enable[0]`` from ``u_fetch.act_mask_captured[13]``, read its
+data path 37 ps slower than extraction on the same cells, mostly on its long
+nets (``place17091`` to ``_082976_``: 28.0 ps of wire at the tree stage), and
+set the tree stage's spread to 40.2 ps. Timed again on r13's tree-stage
+database with 36.6 ohm/um, the tree stage's spread is 27.5 ps (median 6.2 ps,
+mean difference -6.8 ps with the 10 ps margin, against -10.5 ps) and the
+placement's 53.5 ps (51.3 ps before, limit 60 ps). From r14 on the unassigned
+signal wire takes that resistance.
 
 
 Global-route estimate

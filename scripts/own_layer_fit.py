@@ -6,8 +6,11 @@ every layer) and fits cap = sum over layers of c_layer * length_layer by
 least squares over the signal nets at least --min-length um long. It prints
 each layer's coefficient with its 95% confidence interval, the fit's figure
 against the per-net method of own_layer_rc.tcl where that method measures
-the layer (--per-net LAYER=fF/um), and the wire the fit rests on. The
-standard library only, so the normal equations are solved directly.
+the layer (--per-net LAYER=fF/um), and the wire the fit rests on. It also
+groups every signal net by routed length and prints each group's OpenRCX
+resistance and capacitance a micron (summed over summed length), the basis of
+the unassigned wire's resistance in the flow's table. The standard library
+only, so the normal equations are solved directly.
 
 Usage: own_layer_fit.py NETS.tsv [--min-length UM] [--per-net M2=0.1564 ...]
 """
@@ -18,6 +21,7 @@ import math
 import sys
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+GROUP_BOUNDS = [(0, 5), (5, 10), (10, 20), (20, 40), (40, 80), (80, math.inf), (0, math.inf), (40, math.inf)]
 
 
 def solve(matrix, vector):
@@ -50,9 +54,11 @@ def main():
         per_net[name] = float(value)
 
     rows = []
+    # signal nets by routed length on all layers: low, high, nets, R, C, length
+    groups = [[low, high, 0, 0.0, 0.0, 0.0] for low, high in GROUP_BOUNDS]
     with open(args.nets) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
-        missing = [name for name in ["net", "use", "cap"] + LAYERS if name not in (reader.fieldnames or [])]
+        missing = [name for name in ["net", "use", "cap", "res"] + LAYERS if name not in (reader.fieldnames or [])]
         if missing:
             print(f"FAIL layer_fit: {args.nets} lacks the columns {missing}")
             return 1
@@ -60,6 +66,13 @@ def main():
             if row["use"] != "signal":
                 continue
             lengths = [float(row[name]) for name in LAYERS]
+            total = sum(float(row[name]) for name in reader.fieldnames[4:])
+            for group in groups:
+                if total > 0 and group[0] <= total < group[1]:
+                    group[2] += 1
+                    group[3] += float(row["res"])
+                    group[4] += float(row["cap"])
+                    group[5] += total
             if sum(lengths) <= 0 or sum(lengths) < args.min_length:
                 continue
             rows.append((lengths, float(row["cap"])))
@@ -86,6 +99,13 @@ def main():
         if name in per_net:
             line += f", per-net method {per_net[name]:.4f} ({100 * (coefficients[i] / per_net[name] - 1):+.1f}%)"
         print(line)
+    for low, high, nets, resistance, capacitance, length in groups:
+        name = f"{low:g} um and above" if high == math.inf else f"{low:g} to {high:g} um"
+        if nets == 0:
+            print(f"layer_fit: signal nets of {name}: none")
+            continue
+        print(f"layer_fit: signal nets of {name}: {nets} nets, {length:.0f} um, "
+              f"{resistance / length:.1f} ohm/um, {capacitance / length:.4f} fF/um")
     print("CHECKS DONE")
     return 0
 
