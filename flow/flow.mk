@@ -108,10 +108,10 @@ flow-final: flow-route
 	$(call flow_stage,final,$(FINAL_INPUTS),6_final.gds,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(HOLD_DONT_USE),$(NUM_CORES),$(ORFS_BACKEND))
 	$(call flow_report,6_final,final,$(ORFS_BACKEND))
 
-# slew repair on the routed block, as its own variant
-ECO_INPUTS = $(FLOW_STAMPS)/final $(FLOW_DIR)/eco/repair_slew.tcl $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/report/report.tcl
+# repair on the routed block's extraction (slew, capacitance, setup), as its own variant
+ECO_INPUTS = $(FLOW_STAMPS)/final $(FLOW_DIR)/eco/repair_extracted.tcl $(FLOW_DIR)/sdc/sce_func.sdc $(FLOW_DIR)/report/report.tcl
 flow-eco: flow-final
-	$(call flow_stage,eco,$(ECO_INPUTS),../eco/6_final.gds,run RUN_SCRIPT=$(FLOW_DIR)/eco/repair_slew.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds FLOW_VARIANT=eco,$(HOLD_DONT_USE),$(NUM_CORES),SCE_ECO_FROM=$(FLOW_RESULTS) SCE_FLOW_DIR=$(FLOW_DIR) $(ORFS_BACKEND))
+	$(call flow_stage,eco,$(ECO_INPUTS),../eco/6_final.gds,run RUN_SCRIPT=$(FLOW_DIR)/eco/repair_extracted.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds FLOW_VARIANT=eco,$(HOLD_DONT_USE),$(NUM_CORES),SCE_ECO_FROM=$(FLOW_RESULTS) SCE_FLOW_DIR=$(FLOW_DIR) $(ORFS_BACKEND))
 	@for stage in 3_place 4_1_cts 4_cts 5_1_grt; do ln -f $(FLOW_RESULTS)/$$stage.odb $(FLOW_WORK)/results/asap7/sce/eco/$$stage.odb || exit 1; done
 	@cp $(FLOW_REPORTS)/scan_chains.rpt $(FLOW_WORK)/reports/asap7/sce/eco/scan_chains.rpt
 	@SCE_REPORT_STAGE=6_final $(ORFS_BACKEND) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(FLOW_DIR)/report/report.tcl RUN_LOG_NAME_STEM=6_final_report > /dev/null 2>&1 \

@@ -1,8 +1,18 @@
-# Slew or capacitance that misses its limit only after extraction (in r07 two
-# repair nets of 106 and 94 loads and a hold buffer's long output) is repaired
-# on the routed block. repair_design runs again on the extracted parasitics,
-# and only the nets that it changes are routed again. A block without such a
-# miss is passed on unchanged.
+# The routed block is repaired on its extracted parasitics where it misses a
+# limit that only extraction shows: slew or capacitance (in r07 two repair
+# nets of 106 and 94 loads and a hold buffer's long output), and setup (in r14
+# one endpoint of a lane's pick-position distribution, 0.5 ps short, where the
+# global-route estimate of those 32-load nets is optimistic). repair_design
+# runs for a slew or capacitance miss, and repair_timing for a setup miss
+# (cells resized or buffered, none removed or cloned, to the margin below),
+# then hold is repaired if the change broke it.
+# Only the cells that the repair added or resized move, and only their nets
+# are routed again. A block without such a miss is passed on unchanged.
+
+# ps of setup slack that the repair aims at on the extracted parasitics; the
+# nets that it changes are routed and extracted again afterwards
+set setup_margin 5
+set hold_margin 5
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,8 +26,11 @@ foreach corner $::env(CORNERS) {
 }
 
 set block [ord::get_db_block]
+# a net's pins with their cells' masters, so that a resized cell's nets count as changed
 proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]
+    }]
 }
 
 # state before repair
@@ -30,8 +43,13 @@ foreach inst [$block getInsts] {
     dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 report_check_types -max_slew -max_capacitance -violators
-if {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0} {
-    puts "eco: no slew or capacitance miss, the block is passed on unchanged"
+set slew_miss [expr {[sta::max_slew_check_slack] < 0 || [sta::max_capacitance_check_slack] < 0}]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: extracted setup wns %.1f ps, hold wns %.1f ps, slew or capacitance miss %s" \
+    $setup_before $hold_before [expr {$slew_miss ? "yes" : "no"}]]
+if {!$slew_miss && $setup_before >= 0} {
+    puts "eco: no slew, capacitance or setup miss, the block is passed on unchanged"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
@@ -40,7 +58,19 @@ if {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0}
 
 global_route -start_incremental
 remove_fillers
-repair_design -slew_margin 10 -verbose
+if {$slew_miss} {
+    repair_design -slew_margin 10 -verbose
+}
+if {[sta::worst_slack -max] < 0} {
+    report_checks -path_delay max -group_path_count 5 -format end
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+}
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+puts [format "eco: after repair, before routing: setup wns %.1f ps, hold wns %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # cells that repair added or resized move, the rest stay
 set changed_cells 0
