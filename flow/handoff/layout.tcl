@@ -157,10 +157,13 @@ write_verilog -include_pwr_gnd $out/sce_physical.v
 
 # scan chains in shift order, traced on the routed netlist
 # Hold and port buffers may sit between a QN and the next SI, and the QN also
-# drives the flip-flop's functional loads.
+# drives the flip-flop's functional loads, which may end at a functional
+# output port through buffers of their own (u_cfg.cfg_rdata[0] at r14): only
+# a scan_out port ends a chain, and a branch that reaches neither it nor an SI
+# is left for the next.
 proc next_on_chain {net} {
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
             return [list port [$bterm getName]]
         }
     }
