@@ -404,6 +404,10 @@ later stages have room for what the estimate misses.
      - ``flow/backend.mk`` (``SCE_GRT_SETUP_SLACK_MARGIN``,
        ``SCE_GRT_HOLD_SLACK_MARGIN``), applied by ``flow/route/post_grt.tcl``
      - 25 ps
+   * - routed block (ECO)
+     - setup 5 ps, hold 5 ps, only where extraction shows a miss
+     - ``flow/eco/repair_extracted.tcl``
+     - none
 
 The margins were first set as allowances, before any block was routed.
 Placement repair worked to 0 ps until r03 and to 20 ps from r04 on, which is
@@ -411,6 +415,20 @@ left for legalization and for the skew that the clock tree adds. From the
 clock tree on, setup repair stopped at 10 ps and hold repair worked to 15 ps,
 which was left for routing and extraction. From r11 on the global route's
 margins are set from the corrected estimate against extraction, as below.
+
+The ECO stage (``make flow-eco``, flow variant ``eco``) times the routed block
+on its OpenRCX parasitics. Where slew or capacitance misses its limit it runs
+``repair_design``, and where setup misses it runs ``repair_timing -setup`` to
+5 ps, resizing or buffering cells without removing or cloning any, then
+repairs hold to 5 ps only if the change broke it. Unchanged cells are locked
+while the changed ones are legalized, and only the nets of added or resized
+cells are routed again, after which the flow extracts and reports the block
+once more. A block with no such miss is passed on unchanged. At r14 extraction
+read one setup endpoint at -0.5 ps (``g_lane[0].u_lane.act_index[0][4]``,
+behind a pick-position distribution whose estimate reads optimistic, Figures
+of the closing runs); the stage swapped one of its buffers
+(``fanout17933``, ``BUFx2`` with 32 loads) from LVT to SLVT and routed four
+nets again, and extraction then read +6.7 ps on the block's worst endpoint.
 
 The limits are those of the specification, and they bound the spread of the
 margined slack against sign-off. For each of the 200 worst setup endpoints at
