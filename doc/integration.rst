@@ -6,8 +6,8 @@ inside. Its outline is estimated in Sokolovite-SCE specification, Floorplan,
 and the measured outline is given in the run records in ``runs/`` and in the
 LEF. Ports, registers and the behaviour at the ports are given in
 Sokolovite-SCE interface. The figures below name the run that measured them.
-Run r11 passes the sign-off command, but the block is not yet signed off (see
-Open items).
+Run r14 passes the sign-off command, but the block is not yet signed off (see
+Open items). The hand-off views of release 1.4 are r14's.
 
 
 Clocks and resets
@@ -23,30 +23,29 @@ Each clock has its own tree inside the block. The port budgets below count from
 the mean clock arrival at the block's registers, so the chip balances its clock
 to the block's clock pin with the insertion delay of the Liberty model.
 
-==========  ======  ================  =====================
-Clock       Corner  Mean arrival at   Model insertion,
-                    the registers     min and max
-==========  ======  ================  =====================
-core_clk    SS      293.4 ps          227.8 to 315.9 ps
-core_clk    TT      220.6 ps          175.5 to 246.4 ps
-core_clk    FF      179.7 ps          145.4 to 207.5 ps
-cfg_clk     SS      173.8 ps          126.3 to 162.5 ps
-cfg_clk     TT      126.7 ps          97.1 to 125.2 ps
-cfg_clk     FF      101.2 ps          80.2 to 103.1 ps
-==========  ======  ================  =====================
+========  ======  ============  =================
+Clock     Corner  Mean arrival  Model insertion
+========  ======  ============  =================
+core_clk  SS      297.8 ps      229.2 to 319.7 ps
+core_clk  TT      224.3 ps      176.5 to 248.6 ps
+core_clk  FF      182.8 ps      145.8 to 208.2 ps
+cfg_clk   SS      196.4 ps      132.4 to 197.0 ps
+cfg_clk   TT      143.8 ps      99.6 to 149.9 ps
+cfg_clk   FF      114.1 ps      81.0 to 122.3 ps
+========  ======  ============  =================
 
-The mean arrival is the r11 sign-off's (functional mode, after extraction),
+The mean arrival is the r14 sign-off's (functional mode, after extraction),
 as the header of the hand-off constraints gives it. The insertion is the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.3 models
-on the r11 database: the earliest early and the latest late arrival at a
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.4 models
+on the r14 database: the earliest early and the latest late arrival at a
 flip-flop or macro clock pin, with the constraints' 5% derate. The skew of the
 port registers against the mean is held to 50 ps on ``core_clk`` and 500 ps
-on ``cfg_clk``; the sign-off reads 24.7 ps on ``core_clk`` at SS (r11; per
-corner at r09: 23.0, 22.2 and 21.7 ps on ``core_clk``, 11.7, 11.3 and 11.0 ps
-on ``cfg_clk``). Over every flip-flop and macro clock pin of the block, with the
-derate, ``core_clk`` arrives at 289.8 to 341.1 ps at SS (51.3 ps of skew) and
-176.6 to 216.4 ps at FF (39.9 ps), and ``cfg_clk`` at 174.6 to 194.4 ps and
-101.1 to 113.5 ps (``make own-checks``, r11). The clock gates are copied among
+on ``cfg_clk``; the sign-off reads 16.7, 14.1 and 14.5 ps on ``core_clk`` and
+29.3, 23.1 and 18.9 ps on ``cfg_clk`` at SS, TT and FF (r14). Over every
+flip-flop and macro clock pin of the block, with the derate, ``core_clk``
+arrives at 290.0 to 344.6 ps at SS (54.6 ps of skew) and 176.3 to 216.5 ps at
+FF (40.2 ps), and ``cfg_clk`` at 176.8 to 225.0 ps and 100.6 to 132.0 ps
+(``make own-checks``, r14). The clock gates are copied among
 their registers and sit at the leaf level of the tree (Sokolovite-SCE
 specification, Clock distribution).
 
@@ -193,45 +192,44 @@ clock.
 
 The figures below are the models' own at an ideal clock, an undriven input
 and 4 fF, the delays with the chip's derate, as ``ports_*.rpt`` of the hand-off
-views gives them for the functional mode (release 1.3 models on the r11
+views gives them for the functional mode (release 1.4 models on the r14
 database). Each is the least and greatest over the bits and both edges.
 
-=================================  ========  ===========  =================  =================  =================
-Ports                              Clock     Figure       SS                 TT                 FF
-=================================  ========  ===========  =================  =================  =================
-``s_act_tdata``                    core_clk  setup        -146.6 to 86.6     -113.7 to 28.2     -94.8 to -0.1
-                                             hold         37.7 to 226.2      55.8 to 174.2      66.8 to 146.9
-``s_act_tvalid``, ``tlast``        core_clk  setup        -11.2 to 13.5      -33.4 to -11.7     -43.4 to -24.1
-                                             hold         77.5 to 198.5      83.2 to 154.8      87.3 to 131.7
-``s_wgt_tdata``                    core_clk  setup        -107.4 to 44.7     -94.3 to 0.5       -85.4 to -20.3
-                                             hold         65.0 to 191.7      76.8 to 157.8      81.1 to 139.3
-``s_wgt_tvalid``, ``tlast``        core_clk  setup        -92.1 to -2.6      -79.7 to -15.6     -71.8 to -20.9
-                                             hold         158.4 to 174.7     124.7 to 136.9     109.3 to 116.0
-``m_out_tready``                   core_clk  setup        166.4 to 167.2     90.2 to 92.3       50.6 to 52.2
-                                             hold         180.6 to 196.9     148.1 to 158.7     130.8 to 138.3
-``cfg_req``, ``cfg_we``,           cfg_clk   setup        -26.2 to 594.5     -23.3 to 414.8     -21.9 to 317.4
-``cfg_addr``, ``cfg_wdata``                  hold         -153.5 to 76.0     -95.4 to 61.6      -60.1 to 56.3
-``scan_in[0]`` to ``[14]``         core_clk  setup        -150.2 to -39.1    -110.2 to -36.0    -88.6 to -27.0
-                                             hold         129.9 to 235.4     99.6 to 172.7      80.7 to 137.6
-``scan_in[15]``                    cfg_clk   setup        -19.2 to -18.1     -12.1 to -8.9      -9.5 to -2.4
-                                             hold         63.0 to 80.0       47.4 to 56.0       36.4 to 42.2
-``core_rst_n``                     core_clk  recovery     41.4               36.6               33.3
-                                             removal      264.4              198.2              163.5
-``core_rst_n``                     cfg_clk   recovery     42.1               37.3               33.8
-                                             removal      129.3              92.6               75.1
-``cfg_rst_n``                      cfg_clk   recovery     6.9                5.3                4.5
-                                             removal      164.8              125.1              103.8
-``m_out_tdata``, ``m_out_tlast``   core_clk  early, late  357.9, 501.6       267.1, 365.5       215.1, 287.1
-``m_out_tvalid``                   core_clk  early, late  401.6, 585.7       299.2, 429.0       240.7, 339.4
-``s_act_tready``                   core_clk  early, late  467.2, 624.8       341.5, 454.5       269.1, 356.0
-``s_wgt_tready``                   core_clk  early, late  499.9, 628.0       386.3, 481.8       320.4, 396.7
-``cfg_ack``, ``cfg_irq``,          cfg_clk   early, late  231.8, 484.8       172.1, 351.4       137.6, 274.3
-``cfg_rdata``
-``scan_out[0]`` to ``[14]``        core_clk  early, late  418.3, 676.2       319.3, 499.1       258.8, 396.8
-``scan_out[15]``                   cfg_clk   early, late  300.9, 341.8       220.5, 249.1       172.9, 195.9
-``core_clk``                       -         insertion    227.8 to 315.9     175.5 to 246.4     145.4 to 207.5
-``cfg_clk``                        -         insertion    126.3 to 162.5     97.1 to 125.2      80.2 to 103.1
-=================================  ========  ===========  =================  =================  =================
+====================================================  ========  ===========  ===============  ===============  ===============
+Ports                                                 Clock     Figure       SS               TT               FF
+====================================================  ========  ===========  ===============  ===============  ===============
+``s_act_tdata``                                       core_clk  setup        -155.4 to 96.4   -121.8 to 34.0   -101.9 to 3.3
+                                                                hold         33.1 to 229.7    55.4 to 178.3    68.2 to 150.7
+``s_act_tvalid``, ``tlast``                           core_clk  setup        -1.3 to 49.0     -22.2 to 2.8     -31.3 to -18.7
+                                                                hold         47.1 to 200.9    65.8 to 158.2    75.3 to 136.2
+``s_wgt_tdata``                                       core_clk  setup        -126.7 to 51.9   -106.4 to -3.8   -93.9 to -28.6
+                                                                hold         112.6 to 204.8   102.1 to 165.7   91.4 to 144.9
+``s_wgt_tvalid``, ``tlast``                           core_clk  setup        -96.0 to 26.7    -68.9 to 9.0     -54.6 to 5.1
+                                                                hold         140.7 to 169.2   106.4 to 122.8   86.0 to 99.1
+``m_out_tready``                                      core_clk  setup        145.9 to 157.7   70.3 to 87.2     34.8 to 48.6
+                                                                hold         190.8 to 209.6   157.6 to 168.2   136.8 to 145.3
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``  cfg_clk   setup        -59.1 to 629.9   -47.4 to 439.0   -39.5 to 332.1
+                                                                hold         -84.8 to 105.4   -53.0 to 82.7    -31.2 to 71.8
+``scan_in[0]`` to ``[14]``                            core_clk  setup        -161.9 to -51.2  -121.4 to -27.3  -101.1 to -15.5
+                                                                hold         128.8 to 239.9   93.6 to 179.3    71.4 to 146.4
+``scan_in[15]``                                       cfg_clk   setup        -49.8 to -49.4   -37.5 to -36.7   -30.7 to -29.0
+                                                                hold         90.3 to 102.6    67.4 to 74.1     52.9 to 59.6
+``core_rst_n``                                        core_clk  recovery     24.9             21.1             19.1
+                                                                removal      293.4            224.7            187.4
+``core_rst_n``                                        cfg_clk   recovery     25.1             21.3             19.4
+                                                                removal      171.0            125.8            101.8
+``cfg_rst_n``                                         cfg_clk   recovery     6.2              4.8              4.0
+                                                                removal      187.3            140.9            115.7
+``m_out_tdata``, ``m_out_tlast``                      core_clk  early, late  365.7, 496.8     275.0, 365.4     221.3, 290.3
+``m_out_tvalid``                                      core_clk  early, late  413.0, 607.2     308.7, 447.2     248.0, 355.8
+``s_act_tready``                                      core_clk  early, late  472.5, 695.7     349.6, 503.2     277.7, 392.3
+``s_wgt_tready``                                      core_clk  early, late  517.5, 642.6     390.3, 482.8     316.7, 392.2
+``cfg_ack``, ``cfg_irq``, ``cfg_rdata``               cfg_clk   early, late  253.4, 676.5     185.3, 478.6     146.2, 368.6
+``scan_out[0]`` to ``[14]``                           core_clk  early, late  374.5, 619.9     280.8, 465.9     225.8, 374.6
+``scan_out[15]``                                      cfg_clk   early, late  323.7, 368.8     236.5, 267.6     185.2, 210.1
+``core_clk``                                          -         insertion    229.2 to 319.7   176.5 to 248.6   145.8 to 208.2
+``cfg_clk``                                           -         insertion    132.4 to 197.0   99.6 to 149.9    81.0 to 122.3
+====================================================  ========  ===========  ===============  ===============  ===============
 
 For an output the table gives the least early delay and the greatest late
 delay. The late arcs of the three reset-gated handshake outputs come from the
@@ -258,32 +256,32 @@ model's slack less the block's, so a positive difference is optimism. It must
 lie between -25 and +2 ps, and ``flow/handoff/compare_arcs.py`` fails on any
 port outside or any check timed on one side only.
 
-The figures below come from release 1.3's models on the r11 database. The
+The figures below come from release 1.4's models on the r14 database. The
 two modes give the same ranges, over 1,854 checks in the functional mode and
 1,848 in the shift mode at each corner (the reset pins are held in shift).
 
-=================================  =================  =================  =================
-Checks, both modes                 SS                 TT                 FF
-=================================  =================  =================  =================
-inputs, setup                      -0.0 to +0.1 ps    -0.0 to +0.1 ps    -0.1 to +0.1 ps
-inputs, hold                       -0.1 to +0.0 ps    -0.1 to +0.0 ps    -0.1 to +0.0 ps
-outputs, maximum delay             -0.1 to -0.0 ps    -0.1 to -0.0 ps    -0.1 to -0.0 ps
-outputs, minimum delay             +0.0 to +0.1 ps    +0.0 to +0.1 ps    +0.0 to +0.1 ps
-reset pins, recovery (functional)  -0.0 to +0.0 ps    -0.0 to +0.0 ps    -0.0 to +0.0 ps
-reset pins, removal (functional)   -0.1 to -0.0 ps    -0.1 to -0.0 ps    -0.1 to +0.0 ps
-insertion, earliest and latest     -0.1 to +0.0 ps    -0.1 to +0.1 ps    -0.1 to +0.1 ps
-all, 45 ps inputs and 10 fF loads  -1.3 to +1.5 ps    -1.0 to +1.1 ps    -0.8 to +0.8 ps
-=================================  =================  =================  =================
+=================================  ===============  ===============  ===============
+Checks, both modes                 SS               TT               FF
+=================================  ===============  ===============  ===============
+inputs, setup                      -0.1 to +0.1 ps  -0.0 to +0.1 ps  -0.1 to +0.1 ps
+inputs, hold                       -0.1 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.0 ps
+outputs, maximum delay             -0.0 to -0.0 ps  -0.1 to -0.0 ps  -0.1 to -0.0 ps
+outputs, minimum delay             +0.0 to +0.1 ps  +0.0 to +0.1 ps  +0.0 to +0.1 ps
+reset pins, recovery (functional)  +0.0 to +0.0 ps  -0.1 to -0.0 ps  -0.1 to -0.0 ps
+reset pins, removal (functional)   -0.0 to -0.0 ps  -0.0 to -0.0 ps  -0.0 to -0.0 ps
+insertion, earliest and latest     -0.0 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.1 ps
+all, 45 ps inputs and 10 fF loads  -1.1 to +1.3 ps  -0.8 to +0.9 ps  -0.6 to +0.7 ps
+=================================  ===============  ===============  ===============
 
-Between the tables' points the largest optimism is +1.5 ps, on an output's
-maximum delay at SS. Release 1.2's single models read, at SS, up to +40.7 ps
+Between the tables' points the largest optimism is +1.3 ps, on the maximum
+delay of ``scan_out[0]`` to ``[14]`` at SS (+1.5 ps at r11). Release 1.2's single models read, at SS, up to +40.7 ps
 on input setup, +26.9 ps on input hold, +48.8 ps on output minimum delay,
 +121.1 ps on ``m_out_tvalid``'s and +171.4 and +174.0 ps on the reset pins.
 
 ``make handoff-bad`` shows the comparison failing on two bad pairs built from
 the same characterization at SS: one whose early delay tables are its late
-ones (+123.0 ps optimistic at worst, 364 checks outside) and one whose checks
-leave out the block's derate (+40.8 ps, 1,121 checks outside).
+ones (+260.2 ps optimistic at worst, 364 checks outside) and one whose checks
+leave out the block's derate (+41.5 ps, 1,121 checks outside), at r14.
 
 
 Two engines
@@ -341,7 +339,7 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
 
 Buses are in bit order. The LEF gives the exact position of every pin. Each
 signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all, beside the
-two supply pins (517 LEF pins at r11).
+two supply pins (517 LEF pins at r14).
 ``make handoff`` checks that every LEF pin, the supply pins included, has the
 name, direction, use, layers and shapes of the routed block's DEF pin
 (``scripts/check_lef_pins.py``), and ``make handoff-bad`` shows the check
@@ -349,7 +347,7 @@ rejecting a pin on another layer, a pin of the other direction, a pin left out
 and supply pins moved to M8.
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
-Outline), reserved for the NPU's process monitor. At r11 it spans 196.776 to
+Outline), reserved for the NPU's process monitor. At r14 it spans 196.776 to
 247.644 um in x and 0 to 51.300 um in y in the block's coordinates, to the die
 edges. The block puts no cells, macros, rows or power straps there, and its own
 wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
@@ -358,7 +356,7 @@ to M5 inside the keep-out. M8 carries the block's straps, which the LEF gives as
 obstructions, and M9 the supply pins. Neither enters the keep-out. No pin lies
 along the keep-out's span of the south edge.
 
-At r11 no instance and no supply shape lies inside (``keepout.rpt`` of the
+At r14 no instance and no supply shape lies inside (``keepout.rpt`` of the
 hand-off views), and the floorplan rule script passes the routed block's
 keep-out (``make check-floorplan-final``). At r09 no signal net crossed it; at
 r07 one scan connection crossed it on M6 and M7.
@@ -381,9 +379,9 @@ The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
 0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
 NPU's grid up to those pins adds to it, so the NPU's static budget is divided
 between the two levels. The block's share is its 21 mV a rail, and the NPU's
-grid up to the block's pins has the NPU's budget less 21 mV. At r11 the block
-uses 8.7 mV on VDD (1.2431%) and 9.23 mV on VSS (1.3187%) of its share, at the
-workload's power of 105.7 mW, about 151 mA a rail at 0.70 V. That power counts
+grid up to the block's pins has the NPU's budget less 21 mV. At r14 the block
+uses 8.93 mV on VDD (1.276%) and 9.31 mV on VSS (1.330%) of its share, at the
+workload's power of 105.6 mW, about 151 mA a rail at 0.70 V. That power counts
 the stated SRAM figures on top of the macros' own Liberty power, and is an
 estimate. Eight engines draw about 1.2 A a rail from the NPU's grid at the
 same workload.
@@ -407,8 +405,8 @@ Scan and test mode
 The block holds 16 scan chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``cfg_clk``, so each chain shifts on one clock and needs no lockup latch at
-chip level. At r11 chains 0 to 13 hold 579 flip-flops, chain 14 holds 578 and
-chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
+chip level. At r14 chains 0, 5 and 10 hold 580 flip-flops, the other
+``core_clk`` chains 579 and chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
 input, so a chain of odd length delivers its input inverted. Each ``scan_in``
 and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
 given in ``scan_chains.rpt`` of the hand-off views, traced on the routed
@@ -499,8 +497,8 @@ View                    Contents
 
 The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
 and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
-``lef_pins.log``, and ``README.txt`` with the database's digest (r11, rebuilt
-by r12: 307d9056af81). On the r09 database at SS the stand-alone functional constraints give the sign-off's
+``lef_pins.log``, and ``README.txt`` with the database's digest (r14:
+d541bc533d67). On the r09 database at SS the stand-alone functional constraints give the sign-off's
 worst setup slack (+18.7 ps). Their worst hold slack is +10.9 ps, on the same
 path from ``scan_in[14]`` that the sign-off reads at +10.1 ps. Port slacks can
 differ a little between the two, because the source constraints choose their
@@ -518,10 +516,10 @@ synchronous reset of the core's flip-flops. The slowest path from the clock
 pin to the output therefore starts at the core reset synchronizer's release,
 not at the output register. It cannot move the output, because the output
 register is held at 0 by the same reset through the releasing edge, but the
-late model takes it all the same (571.8 to 585.7 ps at SS on the r11
+late model takes it all the same (602.6 to 607.2 ps at SS on the r14
 database), and the late arcs of ``s_act_tready`` and ``s_wgt_tready`` come from
 the same synchronizer. The early model has the fastest path to each output
-(401.6 to 407.0 ps at SS for ``m_out_tvalid``). Up to release 1.2 the models
+(413.0 to 422.4 ps at SS for ``m_out_tvalid``, r14). Up to release 1.2 the models
 had the slowest path alone, so a receiver's hold check on these three outputs
 read 65 to 121 ps optimistic at SS.
 
@@ -609,26 +607,32 @@ tree at SS less what the faster cells gave back. At r07 the model's
 Open items
 ----------
 
-Run r11 (``make signoff`` on a clean checkout of commit 823cf19) passes the
-sign-off command (SIGNOFF PASS), but the block is not yet signed off, because
-two of the project's own checks fail in the same run. They stand in
-``signoff/pending`` with their figures, causes and the attempts made.
+Run r14 (``make signoff``, whose database and views are those of a clean
+checkout of commit dfdd6f9) passes the sign-off command (SIGNOFF PASS), but
+the block is not yet signed off, because three of the project's own checks
+fail in the same run. They stand in ``signoff/pending`` with their figures, causes
+and the attempts made.
 
-* M7 cannot be measured for the layer RC table. Only one net of at least
-  5 um runs 90% on M7 (20 are needed), because the global router gives M7
-  0.18% of its capacity. M2 to M6 and both unassigned-wire values lie within
-  5% of extraction (Sokolovite-SCE flow set-up, Wire RC table).
-* The global-route stage's spread against sign-off is 25.9 ps on two of the
-  200 worst endpoints, against a 25 ps limit (Sokolovite-SCE flow set-up,
-  Stage margins). Placement and the tree stage pass.
+* M7 cannot be measured for the layer RC table. Only three nets of at least
+  5 um run 90% on M7 (20 are needed), because the global router gives M7
+  0.21% of its capacity. M2 to M6 and both unassigned-wire values lie within
+  2.3% of extraction (Sokolovite-SCE flow set-up, Wire RC table).
+* The stage spreads against sign-off exceed their limits at placement
+  (63.9 ps on three of the 200 worst endpoints, limit 60 ps, all in the lanes'
+  pick logic) and at global route (27.5 ps on four, limit 25 ps, all at the
+  fetch unit's enables) (Sokolovite-SCE flow set-up, Stage margins). The tree
+  stage passes.
+* The clock-tree check reads ``cfg_clk`` at up to 235.8 ps at SS at the tree
+  stage, over its 230 ps bound; extracted, every clock lies within its bounds
+  (Clocks and resets).
 
 These items remain for integration:
 
-* The hand-off views are built from r11's database of the flow variant
-  ``eco``, which the ECO stage passed on unchanged because extraction found
-  no slew or capacitance miss. ``README.txt`` of the hand-off views gives its
-  digest.
-* Hold inside the block is +8.5 ps at SS and +8.0 ps at FF (r11). A top that
+* The hand-off views are built from r14's database of the flow variant
+  ``eco``, in which the ECO stage swapped one buffer of a lane's pick-position
+  distribution to SLVT because extraction read one setup endpoint at
+  -0.5 ps. ``README.txt`` of the hand-off views gives its digest.
+* Hold inside the block is +7.4 ps at SS and +7.8 ps at FF (r14). A top that
   times the block flat may read 4 to 6 ps less, which leaves little; the
   paths are a scan input and a scan link across clock branches.
 * The late arcs of the three reset-gated handshake outputs come from the

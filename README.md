@@ -1,52 +1,53 @@
 # Sokolovite-SCE
 
-**Not signed off.** Run r13 (`make signoff NUM_CORES=12` on a clean checkout of commit 781184d) gives SIGNOFF PASS at sce, but two of the project's own checks fail in that same run, in five items: the layer RC table is off by more than 5% on M2 and M5 and cannot be measured on M7 (3 nets), and the stage spreads exceed their limits at the tree stage (1 endpoint, by 0.2 ps) and at global route (11 endpoints). Its RTL carries the core errors' crossing as a toggle per kind, so a job's first error of a kind is reported however soon after its start it comes. Release 1.3 (commit aeb01fa, on the r11 database) predates that change: at a `cfg_clk` slower than about 12 ns it can lose an error of the same kind as the job before's, with its interrupt. The open items are listed below and in `signoff/pending`.
+**Not signed off.** Run r14 (`make signoff NUM_CORES=12` in a clean clone of commit 99efa24, brought to bc18a10 and then dfdd6f9 with each stage redone where its inputs' content changed) gives SIGNOFF PASS at sce, and release 1.4 (commit dfdd6f9) holds its views. Three of the project's own checks fail in that same run, in four items: the layer RC table cannot be measured on M7 (3 nets), the stage spreads exceed their limits at placement (63.9 ps on 3 of 200 endpoints, limit 60) and at global route (27.5 ps, 4 of 200 outside 25 ps), and the tree stage's estimate puts one `cfg_clk` flip-flop at 235.8 ps of insertion at SS against a 230 ps bound (225.0 ps extracted, within it). Its RTL carries the core errors' crossing as a toggle per kind, so a job's first error of a kind is reported however soon after its start it comes. The open items are listed below and in `signoff/pending`.
 
 The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activations and weights arrive on 128-bit AXI4-Stream ports as 32-channel chunks, each an occupancy mask followed by the nonzero values. Eight lanes AND the two masks, locate every matched pair by prefix counts and multiply two pairs a cycle into saturating 24-bit accumulators, so the engine peaks at 16 matched multiply-accumulates a cycle. Two requantizers, ReLU and a magnitude threshold produce the output chunks, which leave on a third stream. The block is implemented flat on ASAP7 at 1.0 GHz with 17 fakeram macros, through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree, scan, repair and report hooks.
 
-![Routed block (r13)](runs/img/r13_final_small.png)
+![Routed block (r14)](runs/img/r14_final_small.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (locked limits and r11's record compared) | r13, 781184d |
-| Project checks in the same run | all pass | all pass but five items of two checks: layer RC of M2 (-5.4%), M5 (+6.2%) and M7 (3 nets), and the stage spreads of the tree stage (40.2 ps on 1 of 200 endpoints, limit 40) and of global route (26.9 ps, 11 of 200 outside 25 ps) | r13, 781184d |
-| Matched MACs a cycle, workload | at least 15.5 | 16.00 | r13, 781184d |
-| Setup at SS, func, 1000 ps | slack >= 0 after extraction | +7.9 ps, TNS 0; both modes pass at SS, TT and FF | r13, 781184d |
-| Hold at SS and FF | slack >= 0 | +7.5 ps at SS (a scan input), +8.2 ps at FF (a scan link) | r13, 781184d |
-| Clock-pin slew at TT | at most 60 ps | 31.7 ps, no pin over | r13, 781184d |
-| Data-pin slew, every corner | at most 320 ps (Liberty) | 278.1 ps at SS, no pin over | r13, 781184d |
-| Port-register skew | at most 50 ps (core_clk) | 20.0 ps at SS | r13, 781184d |
-| Clock insertion and skew, extracted | core_clk 250 to 410 ps at SS, 150 to 260 at FF, skew at most 100 and 75 ps; cfg_clk 150 to 230 and 85 to 150 ps, skew 60 and 45 ps | core_clk 273.7 to 343.0 ps (skew 69.3) at SS; 168.6 to 215.3 ps (skew 46.6) at FF; cfg_clk 178.9 to 216.0 ps at SS | r13, 781184d |
-| Clock insertion and skew, tree stage | as above | core_clk 294.3 to 373.9 ps (skew 79.6) at SS; 184.7 to 239.5 ps (skew 54.8) at FF | r13, 781184d |
-| Standard cells | 48,000 in the requirement's estimate; 65,077 in the specification's plan | 64,188 at synthesis, 66,742 routed | r13, 781184d |
-| SLVT share | at most 32% | 7.3% | r13, 781184d |
-| Utilization | at most 70% routed | 54.7% | r13, 781184d |
-| Outline | die at most 41,460 um2, 1.5:1 | 247.644 x 167.400 um (41,456 um2) | r13, 781184d |
-| Keep-out | south-east, 20% x 30%, M6 and M7 only | blockages; no instance, supply shape or signal net inside | r13, 781184d |
-| Static IR drop | at most 3% a rail | 1.28% VDD (8.9 mV), 1.30% VSS (9.1 mV) at 105.7 mW | r13, 781184d |
-| DRC | no class beyond a stock block's | no judged marker | r13, 781184d |
-| Layer RC against extraction | within 5% a layer | M2 -5.4%, M3 +0.7%, M4 +0.6%, M5 +6.2%, M6 -1.3%, unassigned +0.5%, clock -0.6%; M7 not measurable (3 nets) | r13, 781184d |
-| Path correlation, 500 worst | 5% median, 10% p95 | 2.9% median, 4.1% p95 | r13, 781184d |
-| Stage margins, 200 worst | 60 / 40 / 25 ps | 51.3 / 40.2 / 26.9 ps (0 / 1 / 11 endpoints outside) | r13, 781184d |
-| Scan | 16 chains | 15 core_clk chains of 579 or 580 flip-flops and one cfg_clk chain of 139 (8,827 in all); the shift simulation passes on the routed netlist, with scan_en switched by the tester's rule | r13, 781184d |
-| Timing models against the block | model slack less block slack from -25 to +2 ps, every port and check, SS, TT and FF, both modes | -0.2 to +0.2 ps at the constraints' conditions, -1.2 to +1.3 ps at 45 ps and 10 fF (views of r13, not released; release 1.3: -0.1 to +0.1 and -1.3 to +1.5, r12) | r13, 781184d |
-| Abstract supply pins | the routed block's own | VDD and VSS on the M9 straps (24 shapes), M8 as obstructions; pin check passes 517 pins | r13, 781184d |
-| Coverage, mutants | 90% of lines and branches; 85% caught | 99.6% of lines, 99.2% of branches; 29 of 30 | r13, 781184d |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (locked limits and r13's record compared) | r14, dfdd6f9 |
+| Project checks in the same run | all pass | all pass but four items of three checks: layer RC of M7 (3 nets), the stage spreads of placement (63.9 ps on 3 of 200 endpoints, limit 60) and global route (27.5 ps, 4 of 200 outside 25 ps), and the clock tree at the tree stage (`cfg_clk` up to 235.8 ps at SS, bound 230) | r14, dfdd6f9 |
+| Matched MACs a cycle, workload | at least 15.5 | 16.00 | r14, dfdd6f9 |
+| Setup at SS, func, 1000 ps | slack >= 0 after extraction | +6.7 ps, TNS 0; both modes pass at SS, TT and FF (-0.5 ps before the ECO stage's repair) | r14, dfdd6f9 |
+| Hold at SS and FF | slack >= 0 | +7.4 ps at SS (a scan input), +7.8 ps at FF | r14, dfdd6f9 |
+| Clock-pin slew at TT | at most 60 ps | 33.4 ps, no pin over | r14, dfdd6f9 |
+| Data-pin slew, every corner | at most 320 ps (Liberty) | 268.6 ps at SS, no pin over | r14, dfdd6f9 |
+| Port-register skew | at most 50 ps (core_clk) | 16.7 ps at SS | r14, dfdd6f9 |
+| Clock insertion and skew, extracted | core_clk 250 to 410 ps at SS, 150 to 260 at FF, skew at most 100 and 75 ps; cfg_clk 150 to 230 and 85 to 150 ps, skew 60 and 45 ps | core_clk 290.0 to 344.6 ps (skew 54.6) at SS; 176.3 to 216.5 ps (skew 40.2) at FF; cfg_clk 176.8 to 225.0 ps (skew 48.2) at SS | r14, dfdd6f9 |
+| Clock insertion and skew, tree stage | as above | core_clk 303.9 to 374.4 ps (skew 70.4) at SS; 185.5 to 241.3 ps (skew 55.8) at FF; cfg_clk 180.1 to 235.8 ps (skew 55.7) at SS, over its bound | r14, dfdd6f9 |
+| Standard cells | 48,000 in the requirement's estimate; 65,077 in the specification's plan | 64,188 at synthesis, 66,463 routed | r14, dfdd6f9 |
+| SLVT share | at most 32% | 7.2% | r14, dfdd6f9 |
+| Utilization | at most 70% routed | 54.6% | r14, dfdd6f9 |
+| Outline | die at most 41,460 um2, 1.5:1 | 247.644 x 167.400 um (41,456 um2) | r14, dfdd6f9 |
+| Keep-out | south-east, 20% x 30%, M6 and M7 only | blockages; no instance, supply shape or signal net inside | r14, dfdd6f9 |
+| Static IR drop | at most 3% a rail | 1.28% VDD (8.9 mV), 1.33% VSS (9.3 mV) at 105.6 mW | r14, dfdd6f9 |
+| DRC | no class beyond a stock block's | no judged marker | r14, dfdd6f9 |
+| Layer RC against extraction | within 5% a layer | M2 -0.5%, M3 -0.6%, M4 +0.8%, M5 +2.3%, M6 -2.1%, unassigned +0.4%, clock +0.7%; M7 not measurable (3 nets) | r14, dfdd6f9 |
+| Path correlation, 500 worst | 5% median, 10% p95 | 2.2% median, 2.8% p95 | r14, dfdd6f9 |
+| Stage margins, 200 worst | 60 / 40 / 25 ps | 63.9 / 28.6 / 27.5 ps (3 / 0 / 4 endpoints outside) | r14, dfdd6f9 |
+| Scan | 16 chains | 15 core_clk chains of 579 or 580 flip-flops and one cfg_clk chain of 139 (8,827 in all); the shift simulation passes on the routed netlist, with scan_en switched by the tester's rule | r14, dfdd6f9 |
+| Timing models against the block | model slack less block slack from -25 to +2 ps, every port and check, SS, TT and FF, both modes | -0.1 to +0.1 ps at the constraints' conditions, -1.1 to +1.3 ps at 45 ps and 10 fF (release 1.4) | r14, dfdd6f9 |
+| Abstract supply pins | the routed block's own | VDD and VSS on the M9 straps (24 shapes), M8 as obstructions; pin check passes 517 pins | r14, dfdd6f9 |
+| Coverage, mutants | 90% of lines and branches; 85% caught | 99.6% of lines, 99.2% of branches; 29 of 30 | r14, dfdd6f9 |
 
-Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run record is `runs/r13_error_crossing.rst`, and that of the release 1.3 views `runs/r12_handoff_models.rst`; the hand-off views and their figures are described in Sokolovite-SCE integration.
+Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run record is `runs/r14_wire_rc_eco.rst`, whose views are release 1.4's; the hand-off views and their figures are described in Sokolovite-SCE integration.
 
 ## Closed and open
 
-Closed: the specification, interface and review table (`doc/`), the bit-exact model and its cases, the RTL of all units with the 17 macros (frozen at f3609e6 and changed twice since: for two review findings, and for the core errors' crossing, now a toggle per kind so that a job's first error is never lost), the self-checking bench with coverage and the mutant check in CI, the constraints of both modes, the fixed outline and floorplan, the power grid, the designed clock distribution, scan, hold repair at both corners, routing to GDS, the slew ECO stage, the hand-off views, every check of the sign-off command, and the global-route estimate's bias (corrected at r11).
+Closed: the specification, interface and review table (`doc/`), the bit-exact model and its cases, the RTL of all units with the 17 macros (frozen at f3609e6 and changed twice since: for two review findings, and for the core errors' crossing, now a toggle per kind so that a job's first error is never lost), the self-checking bench with coverage and the mutant check in CI, the constraints of both modes, the fixed outline and floorplan, the power grid, the designed clock distribution, scan, hold repair at both corners, routing to GDS, the ECO stage on the extracted block (slew, capacitance and setup), the hand-off views, every check of the sign-off command, and the global-route estimate's bias (corrected at r11).
 
 Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items):
 
-- Layer RC of M2 (-5.4%) and M5 (+6.2%) at r13, where r11 read -2.1% and +2.1% with the same table; the cause is not traced. M7: 3 nets of 5 um run 90% on M7; three ways to measure it failed (`signoff/pending`).
-- Stage spreads at r13: the tree stage 40.2 ps on one endpoint against 40 ps, and global route 26.9 ps with 11 endpoints outside 25 ps (2 at r11), after the estimate's pin-tie bias was corrected (101 outside at r10).
-- The `act_index` endpoints behind the 32-load pick-position distribution read up to 24.6 ps optimistic at global route (r10); the fix tried (fanout 16) cost 2,023 buffers and was not kept.
-- Hold is +8.2 ps at FF and +7.5 ps at SS (r13); a flat top may see 4 to 6 ps less.
+- Layer RC of M7: 3 nets of 5 um run 90% on M7 (r14), 20 are needed; three ways to measure it failed (`signoff/pending`). M2 to M6 lie within 2.3% at r14 (M2 and M5 were off by -5.4% and +6.2% at r13, before the table was recentred).
+- Stage spreads at r14: placement 63.9 ps with 3 of 200 endpoints outside 60 ps (51.3 ps at r13), at lane 3's and lane 4's pick logic (`pick_position`, `act_index`), whose slack the placement stage reads up to 83.9 ps above sign-off; global route 27.5 ps with 4 outside 25 ps (11 at r13, 2 at r11), all at the fetch unit's enables from `act_mask_captured[12]`. The tree stage passes (28.6 ps; 40.2 ps at r13).
+- Clock insertion at the tree stage: the estimate puts `u_cfg.cfg_rdata[15]` at 235.8 ps at SS against the 230 ps bound (r14; 220.1 ps at r13); extracted it reads 225.0 ps, within the bound.
+- The `act_index` endpoints behind the 32-load pick-position distribution read optimistic at every stage before extraction: up to 24.6 ps at global route (r10), and at r14 one of them missed setup by 0.5 ps after routing until the ECO stage swapped one of its buffers to SLVT. The fix tried (fanout 16) cost 2,023 buffers and was not kept.
+- Hold is +7.8 ps at FF and +7.4 ps at SS (r14); a flat top may see 4 to 6 ps less.
 - The global-route stage report still times with the uncorrected estimate.
 - Two engines timed from the models read their links at most 1.9 ps optimistic and up to 17.4 ps pessimistic against their netlists at SS (`make two-engines`, r12); the top's own nets had no parasitics.
 - The late arcs of the three reset-gated handshake outputs take the reset release path, pessimistic for a receiver's setup check.
@@ -59,7 +60,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 ## Release
 
-Release 1.3 is commit aeb01fa: `signoff run signoff/sce.toml --release` on the r11 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r11's recorded figures compared), and `make handoff` from a clean checkout of it built the views (run record `runs/r12_handoff_models.rst`). Its RTL predates the error crossing's change, so its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. No release holds run r13's layout yet: `make signoff` of r13 built its views and compared them (`runs/r13_error_crossing.rst`), but the release bars were not run on them. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before 1.3. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
+Release 1.4 is commit dfdd6f9: `signoff run signoff/sce.toml --release` on the r14 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r13's recorded figures compared), and `make handoff` at that commit built the views from it (run record `runs/r14_wire_rc_eco.rst`). Its RTL carries the error crossing as a toggle per kind. Release 1.3 (aeb01fa, r11) predates that change: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
 
 CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 4d29c01 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 10.0 minutes on 8 threads. The commit after it changes this line only.
 
@@ -68,7 +69,7 @@ CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 4d29c0
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs on every landing (the test command) |
-| `make signoff` | from a clean checkout: the flow to GDS, the slew ECO stage, `signoff run signoff/sce.toml`, the hand-off views and every project check with its bad inputs |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO stage on the extracted block, `signoff run signoff/sce.toml`, the hand-off views and every project check with its bad inputs |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-eco` | the flow by stage in `build/flow/`, each stage redone when its inputs' content changes |
 | `make handoff`, `handoff-bad` | the hand-off views in `build/handoff/eco/` with the models' comparison against the block, and the rejection of bad abstracts and models |
 | `make two-engines` | two engines linked in a small top level, timed from the models and from the netlists with their parasitics (not in CI or `make signoff`) |
@@ -78,7 +79,7 @@ CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 4d29c0
 | `make function`, `bench`, `mutants`, `model`, `cases`, `xcheck`, `async-reads`, `next-error-bad` | the bench, coverage and mutants; the reference model; the cases; the four-state reset simulation; the core-reset flag's readers; the lost-error run on the earlier error crossing |
 | `make clock-stages`, `estimate-bias`, `layer-fit` | reports on the routed block: clock stage delays, the estimates' bias, the layer table by a fit across layers |
 
-`NUM_CORES` sets the flow's threads, 8 by default as in CI and in the run records from r04 to r12; r13 ran at 12. Runs repeat exactly at a fixed count.
+`NUM_CORES` sets the flow's threads, 8 by default as in CI and in the run records from r04 to r12; r13 and r14 ran at 12. Runs repeat exactly at a fixed count.
 
 ## The project's own checks
 
