@@ -296,7 +296,7 @@ flip-flop of its own. ``cfg`` ports are top ports, ``scan_en``, ``test_mode``
 and ``scan_in`` are tied low, and the slice's clock runs through seven
 ``BUFx4`` and a ``BUFx16f`` from the ``core_clk`` port, which stands for the
 chip's balancing. The top is timed at SS and FF under the block's clocks,
-uncertainty and derate, once from the release 1.3 models and once from both
+uncertainty and derate, once from the release 1.4 models and once from both
 engines' netlists with their SPEF (``flow/handoff/two_engines.tcl``).
 OpenSTA's instance SPEF annotates only the nets that an instance drives, so
 the RC of the engines' ``core_clk``, ``s_act`` and ``m_out_tready`` port wires
@@ -306,22 +306,27 @@ Other top nets have no parasitics.
 ===================================  ======  =======================  =======================
 Link                                 Check   SS: models, netlists     FF: models, netlists
 ===================================  ======  =======================  =======================
-first engine's ``m_out`` to slice    setup   639.1, 645.6 (-6.5)      760.7, 766.5 (-5.9)
-                                     hold    26.8, 26.3 (+0.5)        40.5, 40.1 (+0.4)
-slice to second engine's ``s_act``   setup   468.9, 469.9 (-1.0)      757.5, 759.5 (-1.9)
-                                     hold    116.3, 133.7 (-17.4)     24.9, 31.6 (-6.7)
-second engine's ``s_act_tready``     setup   587.3, 589.6 (-2.3)      742.2, 744.2 (-2.0)
-to slice                             hold    134.9, 133.0 (+1.9)      95.9, 94.1 (+1.8)
-slice to first engine's              setup   370.7, 372.4 (-1.7)      704.2, 705.1 (-0.9)
-``m_out_tready``                     hold    156.9, 169.5 (-12.5)     35.5, 40.0 (-4.5)
+first engine's ``m_out`` to slice    setup   607.8, 614.1 (-6.4)      742.0, 747.9 (-5.9)
+                                     hold    34.7, 32.9 (+1.8)        47.8, 43.9 (+3.8)
+slice to second engine's ``s_act``   setup   455.0, 456.6 (-1.6)      753.6, 755.5 (-1.9)
+                                     hold    112.8, 131.3 (-18.5)     21.2, 28.3 (-7.1)
+second engine's ``s_act_tready``     setup   517.6, 519.8 (-2.2)      706.3, 707.9 (-1.5)
+to slice                             hold    140.8, 139.4 (+1.4)      102.5, 101.3 (+1.2)
+slice to first engine's              setup   373.2, 375.3 (-2.1)      705.4, 707.5 (-2.1)
+``m_out_tready``                     hold    144.1, 162.0 (-18.0)     28.4, 34.2 (-5.8)
 ===================================  ======  =======================  =======================
 
 The table gives the worst slack in ps of each link and the difference, models
-less netlists (``two_engines.rpt`` of the hand-off views, r12). The models
-are at most 1.9 ps optimistic. The 17.4 ps of pessimism on the hold into an
+less netlists (``two_engines.rpt`` of the hand-off views, release 1.4 on r14;
+the differences are printed to one decimal from unrounded slacks). The models
+are at most 3.8 ps optimistic, on the hold from the first engine's ``m_out``
+into the slice at FF (1.9 ps with the release 1.3 models). That is more than
+the 2 ps bound of the block's own comparison (Models against the block),
+which the models meet at the block's pins; the pair adds the slice's clock
+branch and the top's wires without parasitics, and the cause of the
+difference was not traced. The 18.5 ps of pessimism on the hold into an
 engine input comes from the early model's pin capacitance, which leaves out
-the port wire (11.9 fF on ``s_act_tdata[25]``), so the slice's flip-flop is
-timed driving less than it does.
+the port wire, so the slice's flip-flop is timed driving less than it does.
 
 
 Pins and keep-out
@@ -645,9 +650,10 @@ These items remain for integration:
 * The shift models are characterized with the flip-flops' scan enables held
   instead of the ``scan_en`` pin, because OpenSTA leaves the registers behind
   a clock gate unclocked when the gate's test enable is held (Timing models).
-* Two engines timed from the models read their links at most 1.9 ps
-  optimistic and up to 17.4 ps pessimistic against their netlists at SS
-  (Two engines). The top's own nets carry no parasitics there.
+* Two engines timed from the models read their links at most 3.8 ps
+  optimistic (a hold at FF, more than the block's own comparison allows, not
+  traced) and up to 18.5 ps pessimistic against their netlists (Two engines).
+  The top's own nets carry no parasitics there.
 * Figures through the fakeram macros, and the macros' power, rest on their
   typical-only views and the stated SRAM figures, and are estimates.
 * In test mode the control logic reads the core-reset pin directly, so a core

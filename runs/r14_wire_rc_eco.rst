@@ -265,6 +265,14 @@ database's digest is d541bc533d67. The tables of Sokolovite-SCE integration
 (clocks, port arcs, models against the block) were printed from these views
 by ``flow/handoff/doc_tables.py``.
 
+``make two-engines`` (4 threads, at commit a2418e5, whose hand-off inputs are
+dfdd6f9's) timed two engines from these models and from their netlists: the
+models read the links at most 3.8 ps optimistic (first engine's ``m_out``
+into the slice, hold at FF; 1.9 ps with the release 1.3 models) and up to
+18.5 ps pessimistic (the slice into the second engine's ``s_act``, hold at
+SS). The 3.8 ps exceed the 2 ps that the block's own comparison allows; its
+cause was not traced.
+
 ``signoff run signoff/sce.toml --record`` on this database from a clone of
 commit bc18a10 gave SIGNOFF PASS (28 passed) and wrote ``runs/signoff.csv``.
 ``signoff run signoff/sce.toml --release`` on this database from a clone of
@@ -284,3 +292,5 @@ Open after this run
   extraction; here one endpoint needed the ECO stage.
 * Hold at +7.4 ps (SS, a scan input) and +7.8 ps (FF), less than the 10 ps a
   flat top may want.
+* Two engines: the models read one link's hold 3.8 ps optimistic at FF,
+  not traced.

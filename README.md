@@ -49,7 +49,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 - The `act_index` endpoints behind the 32-load pick-position distribution read optimistic at every stage before extraction: up to 24.6 ps at global route (r10), and at r14 one of them missed setup by 0.5 ps after routing until the ECO stage swapped one of its buffers to SLVT. The fix tried (fanout 16) cost 2,023 buffers and was not kept.
 - Hold is +7.8 ps at FF and +7.4 ps at SS (r14); a flat top may see 4 to 6 ps less.
 - The global-route stage report still times with the uncorrected estimate.
-- Two engines timed from the models read their links at most 1.9 ps optimistic and up to 17.4 ps pessimistic against their netlists at SS (`make two-engines`, r12); the top's own nets had no parasitics.
+- Two engines timed from the release 1.4 models read their links at most 3.8 ps optimistic (a hold at FF, above the 2 ps that the block's own comparison allows; not traced) and up to 18.5 ps pessimistic against their netlists (`make two-engines`, r14); the top's own nets had no parasitics.
 - The late arcs of the three reset-gated handshake outputs take the reset release path, pessimistic for a receiver's setup check.
 - One mutant survives: a clock gate's test enable inverted (design review, row 29).
 - The locked size (96,000 cells) is twice the requirement's estimate; `signoff/sce.toml` tightens it to 72,000 (`signoff/pending`).
