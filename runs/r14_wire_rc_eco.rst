@@ -244,7 +244,7 @@ cut chain, crossed SI and wrong length rejected), ``own-checks-bad``
 Hand-off views
 --------------
 
-In ``make signoff`` the hand-off stopped in its first session: the chain
+In ``make signoff`` the hand-off stopped in its first OpenROAD session: the chain
 trace took the functional output ``cfg_rdata[0]`` for the end of chain 15,
 because the QN of ``u_cfg.cfg_rdata[0]``, the chain's 32nd flip-flop, feeds a
 slew buffer towards that port ahead of the wire buffer to the next SI
@@ -253,7 +253,7 @@ now ends a chain only at a ``scan_out`` port (commit dfdd6f9), and
 ``make handoff`` and ``make handoff-bad`` ran again in the same clone at that
 commit.
 
-Hand-off views (``make handoff``, 2,485 s of sessions): the models lie within -0.1 to
+Hand-off views (``make handoff``, 2,485 s of OpenROAD sessions): the models lie within -0.1 to
 +0.1 ps of the block at the constraints' conditions in both modes at SS, TT
 and FF (1,854 functional and 1,848 shift checks a corner), and within -1.1 to
 +1.3 ps (SS), -0.8 to +0.9 ps (TT) and -0.6 to +0.7 ps (FF) at 45 ps and

@@ -62,7 +62,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 Release 1.4 is commit dfdd6f9: `signoff run signoff/sce.toml --release` on the r14 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r13's recorded figures compared), and `make handoff` at that commit built the views from it (run record `runs/r14_wire_rc_eco.rst`). Its RTL carries the error crossing as a toggle per kind. Release 1.3 (aeb01fa, r11) predates that change: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`).
 
-CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 4d29c01 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 10.0 minutes on 8 threads. The commit after it changes this line only.
+CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 9330430 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 18.7 minutes on 6 threads, beside other runs. The commits after it change documents only.
 
 ## Commands
 
