@@ -218,7 +218,11 @@ The three misses of r13 that the table's change aimed at are gone: M2 reads
   comes with r14's own placement of these lanes and was not traced further.
 * Clock tree at the tree stage: the estimate puts ``u_cfg.cfg_rdata[15]``'s
   clock at 235.8 ps at SS, 5.8 ps over the 230 ps bound (r13: 220.1 ps).
-  Extracted it reads 225.0 ps, within the bound.
+  Extracted it reads 225.0 ps, within the bound. Traced after the run on
+  the branch's early delays at SS (the setup capture path, 208.1 against
+  198.8 ps), 7.5 ps of the difference lie on one stage, ``clkbuf_cfg_3_2``
+  with its wire from ``clkbuf_cfg_4_0`` (48.1 ps estimated, 40.6 ps
+  extracted), and 2.8 ps at the ``cfg_clk`` input.
 
 Global route keeps 4 endpoints outside 25 ps (max 27.5 ps; 11 at r13), all at
 the fetch unit's ``value_enable[4..6]`` and ``mask_enable[1]`` from
