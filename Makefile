@@ -119,7 +119,9 @@ scan-shift-bad:
 OWN_RESULTS ?= $(BUILD)/flow/results/asap7/sce/$(SIGNOFF_VARIANT)
 OWN_SETUP_MARGIN := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
 OWN_GRT_SETUP_MARGIN := $(shell sed -n 's/^export SCE_GRT_SETUP_SLACK_MARGIN *= *//p' flow/backend.mk)
-OWN_MARGINS = SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) SCE_GRT_SETUP_SLACK_MARGIN=$(OWN_GRT_SETUP_MARGIN)
+OWN_PLACE_SETUP_MARGIN := $(shell sed -n 's/^repair_timing_helper -setup -setup_margin \([0-9]*\)$$/\1/p' flow/place/repair.tcl)
+OWN_MARGINS = SETUP_SLACK_MARGIN=$(OWN_SETUP_MARGIN) SCE_GRT_SETUP_SLACK_MARGIN=$(OWN_GRT_SETUP_MARGIN) \
+	SCE_PLACE_SETUP_SLACK_MARGIN=$(OWN_PLACE_SETUP_MARGIN)
 
 own-checks:
 	$(OWN_MARGINS) bash scripts/own_checks.sh all $(OWN_RESULTS)

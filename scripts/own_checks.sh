@@ -16,6 +16,7 @@ extracted=${SCE_OWN_EXTRACT:-$out/extract}
 clock=${SCE_OWN_CLOCK:-core_clk}
 margin=${SETUP_SLACK_MARGIN:-0}
 grt_margin=${SCE_GRT_SETUP_SLACK_MARGIN:-$margin}
+place_margin=${SCE_PLACE_SETUP_SLACK_MARGIN:-}
 threads=4
 time_limit=${SCE_OWN_TIME_LIMIT:-5400}
 
@@ -247,6 +248,10 @@ stage_margins() {
     grt=$(realpath -m "${SCE_OWN_GRT_DB:-$results/5_1_grt.odb}")
     local stem=$extracted/6_final
     need "$final" "$place" "$cts" "$grt" || return 1
+    if ! [[ $place_margin =~ ^[0-9]+$ ]]; then
+        fail "stage_margins has no placement margin (SCE_PLACE_SETUP_SLACK_MARGIN '$place_margin')"
+        return 1
+    fi
     extract "$final" || return 1
     timing signoff "$final" SCE_OWN_PARASITICS=spef SCE_OWN_SPEF="$stem.spef" \
         SCE_OWN_PROPAGATED=1 SCE_OWN_COUNT=200 LAYER_PARASITICS_FILE= || return 1
@@ -256,7 +261,7 @@ stage_margins() {
     timing grt "$grt" SCE_OWN_PARASITICS=global_routing SCE_OWN_PROPAGATED=1 SCE_OWN_ENDPOINTS="$endpoints" || return 1
     local log=$out/logs/stage_margins.log
     python3 "$scripts/own_compare.py" stage_margins "$endpoints" \
-        --stage "place:$out/timing/place.tsv:20:60" \
+        --stage "place:$out/timing/place.tsv:$place_margin:60" \
         --stage "cts:$out/timing/cts.tsv:$margin:40" \
         --stage "grt:$out/timing/grt.tsv:$grt_margin:25" > "$log" 2>&1
     report stage_margins $? "$log"

@@ -136,7 +136,11 @@ puts "clock design: [llength $gate_nets] clock gates, each driving its registers
 # cfg_clk tree
 # Leaf buffers drive at most 16 registers within 25 um, and each level above
 # takes at most four buffers of the level below within 60 um where they lie
-# that close, up to a single root.
+# that close, up to a single root. The leaves are BUFx8, the first level
+# BUFx12 and the levels above, which drive the long wires between the
+# register groups, BUFx16f: on r14's tree, BUFx12 there put the latest
+# register at 235.8 ps at SS on the tree stage's estimate, over the 230 ps
+# bound, and BUFx16f put it at 219.9 ps (the earliest at 165.9 ps).
 set cfg_net [$block findNet cfg_clk]
 set loads [clock_loads $cfg_net]
 set level 0
@@ -151,7 +155,7 @@ while {[llength $loads] > 1} {
     set index 0
     foreach group $groups {
         lassign [centre $group] x y
-        set master [expr {$level == 0 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}]
+        set master [expr {$level == 0 ? "BUFx8_ASAP7_75t_L" : ($level == 1 ? "BUFx12_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L")}]
         set buffer [new_driver $master clkbuf_cfg_${level}_$index $cfg_net $group $x $y]
         lappend inputs [$buffer findITerm A]
         incr index
