@@ -205,7 +205,10 @@ and 6.0% on M5 (88 nets, 2,776 um), against 1.4% on M3, 1.8% on M4 and 3.8%
 on M6: on M2 and M5 a single layout's sample cannot resolve the 5% limit, and
 with one table the two layers read +0.5 to -5.4% and +0.9 to +6.2% over r09 to
 r13. That scatter is why the factors were recentred on the mean of four runs
-rather than fitted again on one. The closing runs'
+rather than fitted again on one. At r15 M6 read -6.5% (256 nets, 11,365 um,
+interval 3.9%), its first miss: taken to the present factor its readings
+since r09 are -0.4, +1.4, +1.3, -2.2, -2.1 and -6.5%, and a factor recentred
+on their mean would still read r15 at -5.1%, so the table is unchanged. The closing runs'
 figures are in Figures of the closing runs below. M7 carries too little
 signal wire on this block to be measured (one net at r09 and at r10): the
 global router fills M2 to M4 first and leaves M7 at 0.18% of its capacity
@@ -392,8 +395,8 @@ later stages have room for what the estimate misses.
      - Set in
      - Limit
    * - placement
-     - setup 20 ps
-     - ``flow/place/repair.tcl`` (``repair_timing_helper -setup_margin 20``)
+     - setup 40 ps (r04 to r14: 20 ps)
+     - ``flow/place/repair.tcl`` (``repair_timing_helper -setup_margin 40``)
      - 60 ps
    * - clock tree
      - setup 10 ps, hold 15 ps
@@ -410,8 +413,9 @@ later stages have room for what the estimate misses.
      - none
 
 The margins were first set as allowances, before any block was routed.
-Placement repair worked to 0 ps until r03 and to 20 ps from r04 on, which is
-left for legalization and for the skew that the clock tree adds. From the
+Placement repair worked to 0 ps until r03 and to 20 ps from r04 to r14, which
+was left for legalization and for the skew that the clock tree adds, and works
+to 40 ps from r15 on, set from r14's data as below. From the
 clock tree on, setup repair stopped at 10 ps and hold repair worked to 15 ps,
 which was left for routing and extraction. From r11 on the global route's
 margins are set from the corrected estimate against extraction, as below.
@@ -466,8 +470,29 @@ r10, with the clock wire's new resistance, gave nearly the same: placement
 window -5.5 to +12.1 ps), global route -15.0 ps (largest +9.9 ps, window
 -15.1 to -2.7 ps).
 
-Placement's 20 ps leaves the ideal clocks' optimism to the tree stage, which
-times the built tree and repairs it. The tree stage's 10 ps lies inside its
+Placement's 20 ps left the ideal clocks' optimism to the tree stage, which
+times the built tree and repairs it. On r14's 200 worst endpoints the
+placement estimate read +37.1 ps above sign-off on average (median +38.4 ps,
+from -7.0 to +83.9 ps), so three endpoints lay more than 60 ps beyond the
+20 ps margin: lane 3's ``pick_position[0][9]`` (from ``current_match[4]``) and
+lane 4's ``act_index[0][2]`` and ``[3]`` (from ``pick_position[0][0]``). Traced
+on ``pick_position[0][9]`` (83.9 ps), 52.9 ps lie in the clock: the launching
+register is ungated and the capturing one sits behind a gate copy, whose
+registers the built tree clocks earlier, and the 5% derates act on the
+unshared part of both branches; 14.7 ps lie in the launching register's
+clock-to-output delay, which the ideal clock times with no clock-pin slew
+(95.5 ps against 110.2 ps behind a 21.6 ps slew), and 18.5 ps in the rest of
+the data path, mostly the slower output slew passed on. On ``act_index[0][3]``
+the clock gives 33 ps and the routed 32-load distribution 34 ps. Most of the
+difference is thus the clock's, common to every path, and the margin from
+r15 on is the median, 40 ps, which puts r14's spread between -47.0 and
++43.9 ps, inside the 60 ps limit, and leaves the loss to placement's repair
+rather than to the later stages. On r15, the first run with it, placement
+repaired to +34.5 ps (+12.8 ps at r14) and its estimate read the 200 worst
+sign-off endpoints 47.1 ps above sign-off at the median (49.7 ps mean), so
+its spread lies between -16.4 and +40.5 ps (largest at lane 4's
+``act_index[0][2]``); the tree stage's spread is 24.4 ps and the global
+route's 20.1 ps, both inside their limits. The tree stage's 10 ps lies inside its
 window, and the endpoints that it reads more than 10 ps optimistic keep their
 slack at sign-off because the global route repairs them again.
 

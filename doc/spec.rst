@@ -767,9 +767,11 @@ three parts (``flow/cts/clock_design.tcl``, ahead of the tree builder):
 
 ``cfg_clk`` enters on the south edge and gets a small tree of its own, built
 by the same script and never by the tree builder. Leaf buffers (``BUFx8``)
-drive at most 16 registers within 25 um, and each level above (``BUFx12``)
-takes at most four buffers of the level below within 60 um where they lie
-that close, up to a single root. Every register sits at the same depth.
+drive at most 16 registers within 25 um, and each level above takes at most
+four buffers of the level below within 60 um where they lie that close, up to
+a single root: ``BUFx12`` on the first level, ``BUFx16f`` on the levels above,
+which drive the long wires between the groups of registers (``BUFx12`` on
+every level up to r14). Every register sits at the same depth.
 
 The macros' clock pins are taken off the clock net before the tree is built.
 After it, each gets a ``BUFx12`` of its own beside it, on the parent net of the
@@ -828,7 +830,11 @@ at the end of the pin's 88 um net and its own leg, and takes 78.2 ps at SS
 and 41.7 ps at FF. The two ``BUFx12`` levels below it take 25 to 58 ps each
 at SS (15 to 41 ps at FF), the ``BUFx8`` leaves 26 to 32 ps (15 to 20 ps) and
 the sink wires up to 2 ps, so its insertion lies between 155 and 228 ps at SS
-and between 87 and 146 ps at FF.
+and between 87 and 146 ps at FF. These are the stage delays of r09's tree,
+whose upper levels were ``BUFx12``. The ``BUFx16f`` levels from r15 on are
+faster, and r15 reads 161.2 to 199.0 ps at SS and 93.8 to 119.7 ps at FF
+after extraction (165.4 to 218.7 ps and 97.4 to 136.4 ps at the tree stage),
+inside the limits below; the stage delays were not measured again.
 
 ==========  ======  ===================  ==============
 Clock       Corner  Insertion            Skew

@@ -25,6 +25,7 @@ r11    823cf19  GDS, sign-off     +10.2      0.0         8.0        0         0 
 r12    aeb01fa  hand-off views    +10.2      0.0         8.0        0         0 (0)      9,222.2    68,010  r12_handoff_models.rst
 r13    781184d  GDS, sign-off     +7.9       0.0         7.5        0         0 (0)      9,053.3    66,742  r13_error_crossing.rst
 r14    dfdd6f9  GDS, ECO, views   +6.7       0.0         7.4        0         0 (0)      9,025.3    66,463  r14_wire_rc_eco.rst
+r15    d1cc362  GDS, ECO, views   +5.2       0.0         1.5        0         0 (0)      9,008.6    66,258  r15_margins_cfg_tree.rst
 =====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
 
 Run r12 rebuilt r11's database bit for bit on a new machine and changed the hand-off
@@ -34,4 +35,8 @@ multipliers was stopped at the tree stage (-43.9 ps) and is described in its
 record. Run r14 carries the recentred wire RC table and the ECO stage's setup
 repair; its flow ran at 99efa24, its ECO stage at bc18a10 and its hand-off
 views at dfdd6f9, the stages in between redone by the digest of their inputs,
-and before the ECO stage's repair it missed setup by 0.5 ps.
+and before the ECO stage's repair it missed setup by 0.5 ps. Run r15 carries
+the placement stage's 40 ps margin and the ``cfg_clk`` tree's ``BUFx16f``
+upper levels; it reused r14's synthesis, floorplan and global placement by
+the digest of their inputs, missed setup by 12.1 ps before the ECO stage and
+was not released.
