@@ -95,7 +95,13 @@ sign-off reads them, give hold +0.9 ps at SS after the final stage and
 +1.1 ps after the ECO stage, both on ``scan_in[9]`` into
 ``g_lane[1].u_lane.act_byte[0][9]``'s SI. The ECO stage reads the flow's
 written constraints (``6_final.sdc``) instead and read +6.7 ps, so it did not
-see that endpoint; the difference between the two readings was not traced.
+see that endpoint. The port budgets count from the register at the mean
+clock arrival, and the written constraints keep the one that the tree stage
+chose (``g_lane[0].u_lane.current_values[32]``), while the constraints read
+on the extracted block choose again
+(``g_lane[6].u_lane.next_chunk_values[56]``, whose clock arrives at 285.5 ps
+early at SS): the scan inputs' hold budgets differ by that change of
+reference.
 
 .. image:: img/r15_final.png
    :width: 600
@@ -212,3 +218,49 @@ to 242.8 ps (skew 44.5 ps) and 188.0 to 221.6 ps (skew 33.6 ps); ``cfg_clk``
 97.4 to 136.4 ps and 93.8 to 119.7 ps (skew 25.9 ps). Each pair gives the
 tree stage first; all lie inside the targets of the specification,
 Insertion delay and skew.
+
+Other targets and hand-off views
+--------------------------------
+
+In the same ``make signoff``: ``check-floorplan-final`` passed every rule
+(outline, keep-out, pin edges and bit order, macro orientation and grid,
+channels, 8,827 scan flip-flops swapped, scan chains, routing layers),
+``check-floorplan-chain-bad`` rejected its broken chain, ``scan-shift``
+passed all 16 chains (15 ``core_clk`` chains of 579 or 580 flip-flops and
+one ``cfg_clk`` chain of 139, ``scan_en`` changed 9.8 ns before the next
+edge), and ``scan-shift-bad`` rejected the late ``scan_en``, the cut chains
+and the wrong length.
+
+``make handoff`` (1,918 s, most of it in twelve OpenROAD sessions) built the
+views of this database (sha256 8aa09c5e47ff): the models lie within -0.2 to
++0.2 ps of the block at the constraints' conditions in both modes at SS, TT
+and FF (1,854 functional and 1,848 shift checks a corner), and within -1.1
+to +1.3 ps (SS), -0.8 to +0.9 ps (TT) and -0.6 to +0.7 ps (FF) at 45 ps and
+10 fF; the LEF's 517 pins, VDD and VSS with 24 shapes on M9 among them,
+agree with the block. ``make handoff-bad`` rejected the four bad abstracts
+and both bad models (+274.3 ps with 364 checks outside, and +40.8 ps with
+1,121). These views are not released (below); ``make two-engines`` was not
+run on them.
+
+Release
+-------
+
+This run is not a release. Its sign-off passes, and its own checks are
+closer to their limits than r14's, but its hold margin at SS is +1.5 ps on
+``scan_in[9]`` against +7.4 ps in release 1.4 (r14), and its setup margin
++5.2 ps against +6.7 ps, so release 1.4 (commit dfdd6f9) keeps the hand-off.
+``runs/signoff.csv`` keeps r14's figures, against which this run's sign-off
+compared (18 of 18).
+
+Open after this run
+-------------------
+
+* Layer RC of M7 (3 nets), as before, and of M6 (-6.5%), new at this run
+  (``signoff/pending``).
+* The scan inputs' hold: +1.5 ps at SS. The ECO stage reads the flow's
+  written constraints, whose port-budget reference is the tree stage's, and
+  did not see the endpoint.
+* The fetch unit's enables from ``act_mask_captured`` and the pick-position
+  distributions read optimistic before extraction; here the enables missed
+  setup by up to 12.1 ps until the ECO stage resized 12 cells.
+* The tree stage stopped 3.3 ps short of its 10 ps setup margin.

@@ -45,7 +45,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 - Layer RC: M7 is not measurable (3 nets of 5 um run 90% on it at r15; 20 are needed; three ways to measure it failed), and M6 reads -6.5% at r15 (sampling interval 3.9%; -2.1% at r14 with the same factor), its first miss; a factor recentred on M6's six readings since r09 would still read r15 at -5.1%, so the table is unchanged (`signoff/pending`). M2 to M5 lie within 1.4% at r15.
 - The `act_index` endpoints behind the 32-load pick-position distribution read optimistic at every stage before extraction, and the fetch unit's enables from `act_mask_captured` at global route: at r15 four of the latter missed setup by up to 12.1 ps after routing until the ECO stage resized 12 cells (r14: one `act_index` endpoint, 0.5 ps). The fix tried for the distributions (fanout 16) cost 2,023 buffers and was not kept.
-- Hold at r15 is +1.5 ps at SS on `scan_in[9]` into a lane's SI (+8.1 ps at FF); the ECO stage reads the flow's written constraints, under which that endpoint read +6.7 ps, and did not see it (not traced). Release 1.4 (r14) has +7.4 ps at SS and +7.8 ps at FF; a flat top may see 4 to 6 ps less.
+- Hold at r15 is +1.5 ps at SS on `scan_in[9]` into a lane's SI (+8.1 ps at FF); the ECO stage reads the flow's written constraints, which keep the tree stage's reference register for the port budgets, and under them that endpoint read +6.7 ps, so the stage did not see it. Release 1.4 (r14) has +7.4 ps at SS and +7.8 ps at FF; a flat top may see 4 to 6 ps less.
 - The stage spreads and the tree stage's `cfg_clk` insertion failed at r14, whose views release 1.4 holds (placement 63.9 ps, global route 27.5 ps, `cfg_clk` 235.8 ps at SS against 230); they pass at r15.
 - The global-route stage report still times with the uncorrected estimate.
 - Two engines timed from the release 1.4 models read their links at most 3.8 ps optimistic (a hold at FF, above the 2 ps that the block's own comparison allows; not traced) and up to 18.5 ps pessimistic against their netlists (`make two-engines`, r14); the top's own nets had no parasitics.
