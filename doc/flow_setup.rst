@@ -421,10 +421,14 @@ which was left for routing and extraction. From r11 on the global route's
 margins are set from the corrected estimate against extraction, as below.
 
 The ECO stage (``make flow-eco``, flow variant ``eco``) times the routed block
-on its OpenRCX parasitics. Where slew or capacitance misses its limit it runs
+on its OpenRCX parasitics, with the functional constraints read afresh as
+sign-off reads them (from r16; up to r15 it read the flow's written
+constraints, whose port budgets keep the register that the tree stage found
+at the mean clock arrival). Where slew or capacitance misses its limit it runs
 ``repair_design``, and where setup misses it runs ``repair_timing -setup`` to
 5 ps, resizing or buffering cells without removing or cloning any, then
-repairs hold to 5 ps only if the change broke it. Unchanged cells are locked
+repairs hold to 5 ps wherever it reads less (up to r15: only if the change
+broke it). Unchanged cells are locked
 while the changed ones are legalized, and only the nets of added or resized
 cells are routed again, after which the flow extracts and reports the block
 once more. A block with no such miss is passed on unchanged. At r14 extraction

@@ -5,7 +5,9 @@
 # global-route estimate of those 32-load nets is optimistic). repair_design
 # runs for a slew or capacitance miss, and repair_timing for a setup miss
 # (cells resized or buffered, none removed or cloned, to the margin below),
-# then hold is repaired if the change broke it.
+# then hold is repaired wherever it reads under the margin below (in r15 one
+# scan input at +1.5 ps at SS, which the flow's written constraints read at
+# +6.7 ps, their port-budget reference being the tree stage's register).
 # Only the cells that the repair added or resized move, and only their nets
 # are routed again. A block without such a miss is passed on unchanged.
 
@@ -17,13 +19,19 @@ set hold_margin 5
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SCE_ECO_FROM)/6_final.odb
-read_sdc $::env(SCE_ECO_FROM)/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(SCE_FLOW_DIR)/tech/routing_layers.tcl
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SCE_ECO_FROM)/6_final.spef
 }
+# The functional constraints are read afresh on the extracted block, without
+# the flow's SCE_SCAN_FREE, as the reports and sign-off read them: the port
+# budgets then count from the register at the extracted mean arrival, not
+# from the one that the tree stage chose and the written constraints keep.
+unset -nocomplain ::env(SCE_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(SCE_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 # a net's pins with their cells' masters, so that a resized cell's nets count as changed
@@ -48,8 +56,8 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: extracted setup wns %.1f ps, hold wns %.1f ps, slew or capacitance miss %s" \
     $setup_before $hold_before [expr {$slew_miss ? "yes" : "no"}]]
-if {!$slew_miss && $setup_before >= 0} {
-    puts "eco: no slew, capacitance or setup miss, the block is passed on unchanged"
+if {!$slew_miss && $setup_before >= 0 && $hold_before >= $hold_margin} {
+    puts "eco: no slew, capacitance, setup or hold miss, the block is passed on unchanged"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
@@ -66,7 +74,8 @@ if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
         -skip_buffer_removal -verbose
 }
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $hold_margin} {
+    report_checks -path_delay min -group_path_count 5 -format end
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
 puts [format "eco: after repair, before routing: setup wns %.1f ps, hold wns %.1f ps" \
@@ -116,5 +125,6 @@ if {![design_is_routed]} {
     utl::error FLW 941 "eco: nets are left unrouted"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# the flow's written constraints go on unchanged, as for an unchanged block
+file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(SCE_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
