@@ -436,7 +436,11 @@ read one setup endpoint at -0.5 ps (``g_lane[0].u_lane.act_index[0][4]``,
 behind a pick-position distribution whose estimate reads optimistic, Figures
 of the closing runs); the stage swapped one of its buffers
 (``fanout17933``, ``BUFx2`` with 32 loads) from LVT to SLVT and routed four
-nets again, and extraction then read +6.7 ps on the block's worst endpoint.
+nets again, and extraction then read +6.7 ps on the block's worst endpoint. At
+r16, on r15's routed block, the stage read four setup misses of the fetch
+unit's enables (down to -12.1 ps) and ``scan_in[9]`` into a lane's SI at
++0.9 ps of hold, resized 12 cells, added one hold buffer and routed 42 nets
+again; sign-off then read setup +5.2 ps and hold +11.2 ps at SS.
 
 The limits are those of the specification, and they bound the spread of the
 margined slack against sign-off. For each of the 200 worst setup endpoints at

@@ -26,6 +26,7 @@ r12    aeb01fa  hand-off views    +10.2      0.0         8.0        0         0 
 r13    781184d  GDS, sign-off     +7.9       0.0         7.5        0         0 (0)      9,053.3    66,742  r13_error_crossing.rst
 r14    dfdd6f9  GDS, ECO, views   +6.7       0.0         7.4        0         0 (0)      9,025.3    66,463  r14_wire_rc_eco.rst
 r15    d1cc362  GDS, ECO, views   +5.2       0.0         1.5        0         0 (0)      9,008.6    66,258  r15_margins_cfg_tree.rst
+r16    8f1253f  ECO, sign-off     +5.2       0.0         8.3        0         0 (0)      9,008.7    66,259  r16_eco_hold.rst
 =====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
 
 Run r12 rebuilt r11's database bit for bit on a new machine and changed the hand-off
@@ -39,4 +40,5 @@ and before the ECO stage's repair it missed setup by 0.5 ps. Run r15 carries
 the placement stage's 40 ps margin and the ``cfg_clk`` tree's ``BUFx16f``
 upper levels; it reused r14's synthesis, floorplan and global placement by
 the digest of their inputs, missed setup by 12.1 ps before the ECO stage and
-was not released.
+was not released. Run r16 is r15's routed block through the ECO stage again,
+now on sign-off's constraints with hold repair; it has no hand-off views.

@@ -1,6 +1,6 @@
 # Sokolovite-SCE
 
-**Not signed off.** Run r15 (`make signoff NUM_CORES=12` at commit d1cc362, in r14's clone, whose synthesis, floorplan and global placement were up to date by the digest of their inputs) gives SIGNOFF PASS at sce. Two items of one project check fail in that same run: the layer RC table cannot be measured on M7 (3 nets), and M6 reads -6.5% against the 5% limit, new at r15. The placement and global-route stage spreads and the tree stage's `cfg_clk` insertion, which failed at r14, pass. r15 is not a release: its hold margin is +1.5 ps at SS on a scan input, against +7.4 ps in release 1.4 (commit dfdd6f9, run r14), which holds the hand-off views. The RTL of both carries the core errors' crossing as a toggle per kind, so a job's first error of a kind is reported however soon after its start it comes. The open items are listed below and in `signoff/pending`.
+**Not signed off.** Run r16 (r15's routed block through the ECO stage again at commit 8f1253f, then `signoff run`) gives SIGNOFF PASS at sce, with setup +5.2 ps at SS and hold +11.2 ps at SS and +8.3 ps at FF. r15 (`make signoff NUM_CORES=12` at commit d1cc362, in r14's clone, whose synthesis, floorplan and global placement were up to date by the digest of their inputs) built that block and also gave SIGNOFF PASS, with hold +1.5 ps at SS on a scan input, which the ECO stage then read from the flow's written constraints and missed. Two items of one project check fail on both: the layer RC table cannot be measured on M7 (3 nets), and M6 reads -6.5% against the 5% limit, new at r15. The placement and global-route stage spreads and the tree stage's `cfg_clk` insertion, which failed at r14, pass. Neither run is a release; release 1.4 (commit dfdd6f9, run r14) holds the hand-off views. The RTL of all three carries the core errors' crossing as a toggle per kind, so a job's first error of a kind is reported however soon after its start it comes. The open items are listed below and in `signoff/pending`.
 
 The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activations and weights arrive on 128-bit AXI4-Stream ports as 32-channel chunks, each an occupancy mask followed by the nonzero values. Eight lanes AND the two masks, locate every matched pair by prefix counts and multiply two pairs a cycle into saturating 24-bit accumulators, so the engine peaks at 16 matched multiply-accumulates a cycle. Two requantizers, ReLU and a magnitude threshold produce the output chunks, which leave on a third stream. The block is implemented flat on ASAP7 at 1.0 GHz with 17 fakeram macros, through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree, scan, repair and report hooks.
 
@@ -10,11 +10,11 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (locked limits and r14's record compared) | r15, d1cc362 |
-| Project checks in the same run | all pass | all pass but two items of the layer RC check: M7 not measurable (3 nets) and M6 at -6.5% (limit 5%) | r15, d1cc362 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (locked limits and r14's record compared); r15 the same | r16, 8f1253f |
+| Project checks in the same run | all pass | all pass but two items of the layer RC check: M7 not measurable (3 nets) and M6 at -6.5% (limit 5%) | r16, 8f1253f (r15 the same) |
 | Matched MACs a cycle, workload | at least 15.5 | 16.00 | r15, d1cc362 |
-| Setup at SS, func, 1000 ps | slack >= 0 after extraction | +5.2 ps, TNS 0; both modes pass at SS, TT and FF (-12.1 ps before the ECO stage's repair) | r15, d1cc362 |
-| Hold at SS and FF | slack >= 0 | +1.5 ps at SS (`scan_in[9]`), +8.1 ps at FF; release 1.4: +7.4 ps and +7.8 ps | r15, d1cc362 |
+| Setup at SS, func, 1000 ps | slack >= 0 after extraction | +5.2 ps, TNS 0; both modes pass at SS, TT and FF (-12.1 ps before the ECO stage's repair) | r16, 8f1253f |
+| Hold at SS and FF | slack >= 0 | +11.2 ps at SS (a scan input), +8.3 ps at FF (r15: +1.5 ps at SS); release 1.4: +7.4 ps and +7.8 ps | r16, 8f1253f |
 | Clock-pin slew at TT | at most 60 ps | 33.5 ps, no pin over | r15, d1cc362 |
 | Data-pin slew, every corner | at most 320 ps (Liberty) | 278.7 ps at SS, no pin over | r15, d1cc362 |
 | Port-register skew | at most 50 ps (core_clk) | 19.8 ps at SS | r15, d1cc362 |
@@ -35,7 +35,7 @@ The SCE is a dual-sparse INT8 convolution engine for an edge vision NPU. Activat
 | Abstract supply pins | the routed block's own | VDD and VSS on the M9 straps (24 shapes), M8 as obstructions; pin check passes 517 pins | r14, dfdd6f9 |
 | Coverage, mutants | 90% of lines and branches; 85% caught | 99.6% of lines, 99.2% of branches; 29 of 30 | r15, d1cc362 |
 
-Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run records are `runs/r15_margins_cfg_tree.rst` and, for release 1.4's views and the rows marked r14, `runs/r14_wire_rc_eco.rst`; the hand-off views and their figures are described in Sokolovite-SCE integration (release 1.4).
+Figures through the fakeram macros rest on their typical-only views and the stated SRAM figures, and are estimates. The own figures (layer RC, correlation, stage margins, clock insertion) use OpenRCX extraction as the sign-off's stand-in. The run records are `runs/r16_eco_hold.rst`, `runs/r15_margins_cfg_tree.rst` (the routed block and the rows marked r15) and, for release 1.4's views and the rows marked r14, `runs/r14_wire_rc_eco.rst`; the hand-off views and their figures are described in Sokolovite-SCE integration (release 1.4).
 
 ## Closed and open
 
@@ -45,7 +45,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 - Layer RC: M7 is not measurable (3 nets of 5 um run 90% on it at r15; 20 are needed; three ways to measure it failed), and M6 reads -6.5% at r15 (sampling interval 3.9%; -2.1% at r14 with the same factor), its first miss; a factor recentred on M6's six readings since r09 would still read r15 at -5.1%, so the table is unchanged (`signoff/pending`). M2 to M5 lie within 1.4% at r15.
 - The `act_index` endpoints behind the 32-load pick-position distribution read optimistic at every stage before extraction, and the fetch unit's enables from `act_mask_captured` at global route: at r15 four of the latter missed setup by up to 12.1 ps after routing until the ECO stage resized 12 cells (r14: one `act_index` endpoint, 0.5 ps). The fix tried for the distributions (fanout 16) cost 2,023 buffers and was not kept.
-- Hold at r15 is +1.5 ps at SS on `scan_in[9]` into a lane's SI (+8.1 ps at FF); the ECO stage reads the flow's written constraints, which keep the tree stage's reference register for the port budgets, and under them that endpoint read +6.7 ps, so the stage did not see it. Release 1.4 (r14) has +7.4 ps at SS and +7.8 ps at FF; a flat top may see 4 to 6 ps less.
+- Hold: at r15 +1.5 ps at SS on `scan_in[9]`, which the ECO stage read from the flow's written constraints (their port-budget reference is the tree stage's register) at +6.7 ps and left; from r16 the stage reads the constraints as sign-off does and repairs hold under 5 ps, and r16 reads +11.2 ps at SS and +8.3 ps at FF. Release 1.4 (r14) has +7.4 ps and +7.8 ps; a flat top may see 4 to 6 ps less.
 - The stage spreads and the tree stage's `cfg_clk` insertion failed at r14, whose views release 1.4 holds (placement 63.9 ps, global route 27.5 ps, `cfg_clk` 235.8 ps at SS against 230); they pass at r15.
 - The global-route stage report still times with the uncorrected estimate.
 - Two engines timed from the release 1.4 models read their links at most 3.8 ps optimistic (a hold at FF, above the 2 ps that the block's own comparison allows; not traced) and up to 18.5 ps pessimistic against their netlists (`make two-engines`, r14); the top's own nets had no parasitics.
@@ -59,7 +59,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 ## Release
 
-Release 1.4 is commit dfdd6f9: `signoff run signoff/sce.toml --release` on the r14 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r13's recorded figures compared), and `make handoff` at that commit built the views from it (run record `runs/r14_wire_rc_eco.rst`). Its RTL carries the error crossing as a toggle per kind. Release 1.3 (aeb01fa, r11) predates that change: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`). Run r15 (commit d1cc362) also gives SIGNOFF PASS (29 checks passed, with r14's recorded figures compared) but is not a release: its hold margin at SS is +1.5 ps against release 1.4's +7.4 ps, so release 1.4 keeps the hand-off, and `runs/signoff.csv` keeps r14's figures.
+Release 1.4 is commit dfdd6f9: `signoff run signoff/sce.toml --release` on the r14 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r13's recorded figures compared), and `make handoff` at that commit built the views from it (run record `runs/r14_wire_rc_eco.rst`). Its RTL carries the error crossing as a toggle per kind. Release 1.3 (aeb01fa, r11) predates that change: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`). Runs r15 (commit d1cc362) and r16 (8f1253f) also give SIGNOFF PASS (29 checks passed, with r14's recorded figures compared) but are not releases: r15's hold margin at SS is +1.5 ps against release 1.4's +7.4 ps, and r16, which mends it (+11.2 ps), has no hand-off views and no `--release` run. Release 1.4 keeps the hand-off, and `runs/signoff.csv` keeps r14's figures.
 
 CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 9330430 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 18.7 minutes on 6 threads, beside other runs. The commits after it change documents only.
 
