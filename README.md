@@ -61,7 +61,7 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 Release 1.4 is commit dfdd6f9: `signoff run signoff/sce.toml --release` on the r14 database gives SIGNOFF PASS (29 checks passed, with the locked limits and r13's recorded figures compared), and `make handoff` at that commit built the views from it (run record `runs/r14_wire_rc_eco.rst`). Its RTL carries the error crossing as a toggle per kind. Release 1.3 (aeb01fa, r11) predates that change: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before it. The hand-off views are built by `make handoff` from the routed database (variant `eco`). Runs r15 (commit d1cc362) and r16 (8f1253f) also give SIGNOFF PASS (29 checks passed, with r14's recorded figures compared) but are not releases: r15's hold margin at SS is +1.5 ps against release 1.4's +7.4 ps, and r16, which mends it (+11.2 ps), has no hand-off views and no `--release` run. Release 1.4 keeps the hand-off, and `runs/signoff.csv` keeps r14's figures.
 
-CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 9330430 with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 18.7 minutes on 6 threads, beside other runs. The commits after it change documents only.
+CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 26ce39f (code of 8f1253f) with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 20.0 minutes on 6 threads, beside other runs (0d40c88: 12 passed in 20.0 minutes). The commits after it change documents only.
 
 ## Commands
 
