@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad next-error-bad async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias layer-fit check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad next-error-bad core-reset-errors async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias layer-fit check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -55,6 +55,12 @@ xcheck-bad:
 # earlier error crossing (a per-job level seen on its rising edge)
 next-error-bad:
 	bash scripts/next_error_bad.sh
+
+# the bench's core-reset run after cleared errors, with the core-reset flag at
+# the third cfg_clk edge, must pass on the RTL and fail on a copy whose error
+# crossing sees the flag only through its synchronizer
+core-reset-errors:
+	bash scripts/core_reset_errors.sh
 
 # flip-flops that sample the asynchronously set core-reset flag, which only its
 # synchronizer may do

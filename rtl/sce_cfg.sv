@@ -166,12 +166,14 @@ module sce_cfg #(
 
     // The flag is set between cfg_clk edges, so only this synchronizer samples
     // it. Control flip-flops that read it directly could disagree on the edge
-    // at which it arrived.
+    // at which it arrived. The error crossing takes it as an asynchronous
+    // clear alone (below).
     sce_sync u_core_reset_flag_sync (
-        .clk   (cfg_clk),
-        .rst_n (1'b1),
-        .d     (core_rst_n_flag),
-        .q     (core_rst_n_synced)
+        .clk     (cfg_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (core_rst_n_flag),
+        .q       (core_rst_n_synced)
     );
 
     // scan test drives the flag straight from the pin
@@ -183,32 +185,36 @@ module sce_cfg #(
     // keep following the core through a cfg reset, and start from the core's
     // reset state when the flag releases.
     sce_sync u_start_ack_sync (
-        .clk   (cfg_clk),
-        .rst_n (core_rst_n_cfg),
-        .d     (start_ack),
-        .q     (start_ack_synced)
+        .clk     (cfg_clk),
+        .rst_n   (core_rst_n_cfg),
+        .clear_n (1'b1),
+        .d       (start_ack),
+        .q       (start_ack_synced)
     );
 
     sce_sync u_read_ack_sync (
-        .clk   (cfg_clk),
-        .rst_n (core_rst_n_cfg),
-        .d     (read_ack),
-        .q     (read_ack_synced)
+        .clk     (cfg_clk),
+        .rst_n   (core_rst_n_cfg),
+        .clear_n (1'b1),
+        .d       (read_ack),
+        .q       (read_ack_synced)
     );
 
     sce_sync u_done_request_sync (
-        .clk   (cfg_clk),
-        .rst_n (core_rst_n_cfg),
-        .d     (done_request),
-        .q     (done_request_synced)
+        .clk     (cfg_clk),
+        .rst_n   (core_rst_n_cfg),
+        .clear_n (1'b1),
+        .d       (done_request),
+        .q       (done_request_synced)
     );
 
     for (genvar i = 0; i < 4; i++) begin : g_error_sync
         sce_sync u_error_sync (
-            .clk   (cfg_clk),
-            .rst_n (core_rst_n_cfg),
-            .d     (error_toggle[i]),
-            .q     (error_synced[i])
+            .clk     (cfg_clk),
+            .rst_n   (core_rst_n_cfg),
+            .clear_n (core_rst_n_flag),
+            .d       (error_toggle[i]),
+            .q       (error_synced[i])
         );
     end
 
@@ -216,38 +222,43 @@ module sce_cfg #(
     // These have no reset. Cleared stages would show a request that is still
     // high as low for two cycles after a core reset and arm the core too early.
     sce_sync u_start_request_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (start_request),
-        .q     (start_request_synced)
+        .clk     (core_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (start_request),
+        .q       (start_request_synced)
     );
 
     sce_sync u_read_request_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (read_request),
-        .q     (read_request_synced)
+        .clk     (core_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (read_request),
+        .q       (read_request_synced)
     );
 
     sce_sync u_done_ack_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (done_ack),
-        .q     (done_ack_synced)
+        .clk     (core_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (done_ack),
+        .q       (done_ack_synced)
     );
 
     sce_sync u_flush_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (flush),
-        .q     (flush_synced)
+        .clk     (core_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (flush),
+        .q       (flush_synced)
     );
 
     sce_sync u_flag_release_sync (
-        .clk   (core_clk),
-        .rst_n (1'b1),
-        .d     (core_rst_n_synced),
-        .q     (flag_released)
+        .clk     (core_clk),
+        .rst_n   (1'b1),
+        .clear_n (1'b1),
+        .d       (core_rst_n_synced),
+        .q       (flag_released)
     );
 
     // access decode
@@ -367,8 +378,16 @@ module sce_cfg #(
     // an error whose toggle has crossed by the release (one raised three or
     // more cfg_clk cycles before it) is not reported after it; one raised
     // later may be (Sokolovite-SCE interface, Resets).
-    always_ff @(posedge cfg_clk) begin
-        if (core_in_reset) begin
+    // A core reset clears the toggles within a core_clk cycle of the pin's
+    // fall, while core_in_reset arrives at the second or third cfg_clk edge.
+    // The flag, set at once by the pin, therefore clears the toggles'
+    // synchronizers and the previous value asynchronously and holds them
+    // clear, so the reset's change of a toggle never reaches the detector,
+    // whichever synchronizer resolves first.
+    always_ff @(posedge cfg_clk or negedge core_rst_n_flag) begin
+        if (!core_rst_n_flag) begin
+            error_previous <= '0;
+        end else if (core_in_reset) begin
             error_previous <= '0;
         end else begin
             error_previous <= error_synced;

@@ -3,6 +3,7 @@ module sce_sync #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              clear_n,
     input  logic [WIDTH-1:0]  d,
     output logic [WIDTH-1:0]  q
 );
@@ -10,8 +11,13 @@ module sce_sync #(
     logic [WIDTH-1:0] stage1;
     logic [WIDTH-1:0] stage2;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
+    // rst_n clears both stages at a clock edge; clear_n clears them at once and
+    // holds them clear while it is low (tie it high where it is not used)
+    always_ff @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            stage1 <= '0;
+            stage2 <= '0;
+        end else if (!rst_n) begin
             stage1 <= '0;
             stage2 <= '0;
         end else begin

@@ -333,8 +333,9 @@ rule "channels" $problems
 
 # scan flip-flops
 # Every flip-flop must be a scan cell. The asynchronous-reset flops of the two
-# reset synchronizers and of the core-reset flag have no scan twin and are the
-# stated exceptions.
+# reset synchronizers and of the core-reset flag, and the error crossing's
+# synchronizers and previous value, which the flag clears asynchronously, have
+# no scan twin and are the stated exceptions.
 set problems {}
 set scan_cells {}
 set kept 0

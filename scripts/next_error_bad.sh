@@ -15,29 +15,17 @@ for tool in verilator make patch python3; do
     command -v "$tool" > /dev/null || { echo "next-error-bad: $tool not found"; exit 2; }
 done
 
+source scripts/bench_copy.sh
 rm -rf "$out"
-mkdir -p "$out/rtl_bad"
-mapfile -t names < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#names[@]} -gt 0 ] || { echo "next-error-bad: design.json lists no files"; exit 2; }
-cp "${names[@]}" "$out/rtl_bad/"
-patch -s -p1 -d "$out/rtl_bad" < tests/next_error_bad/level_crossing.patch > "$out/patch.log" 2>&1 \
-    || { cat "$out/patch.log"; echo "next-error-bad: the patch does not apply to rtl/sce_cfg.sv"; exit 2; }
+mkdir -p "$out"
+bench_files || { echo "next-error-bad: design.json lists no files"; exit 2; }
+bench_patched_copy "$out" tests/next_error_bad/level_crossing.patch \
+    || { echo "next-error-bad: the patch does not apply to rtl/sce_cfg.sv"; exit 2; }
 grep -q 'error_event = error_synced & ~error_previous' "$out/rtl_bad/sce_cfg.sv" \
     || { echo "next-error-bad: the patched copy has no rising-edge detector"; exit 2; }
 
-build() {
-    local name=$1
-    shift
-    verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module sce_tb --prefix Vbench -o bench --Mdir "$out/$name" \
-        -Itb tests/next_error_bad/fakeram_models.sv "$@" tb/sce_tb.sv > "$out/$name.build.log" 2>&1 \
-        && make -s -C "$out/$name" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$out/$name.build.log" 2>&1
-}
-
-bad_files=()
-for name in "${names[@]}"; do bad_files+=("$out/rtl_bad/$(basename "$name")"); done
-build current "${names[@]}" & current_pid=$!
-build bad "${bad_files[@]}" & bad_pid=$!
+bench_build "$out" current sce_tb "${names[@]}" tb/sce_tb.sv & current_pid=$!
+bench_build "$out" bad sce_tb "${bad_files[@]}" tb/sce_tb.sv & bad_pid=$!
 wait $current_pid || { tail -20 "$out/current.build.log"; echo "next-error-bad: the bench does not build"; exit 2; }
 wait $bad_pid || { tail -20 "$out/bad.build.log"; echo "next-error-bad: the bench does not build on the copy"; exit 2; }
 

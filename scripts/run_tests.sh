@@ -30,6 +30,7 @@ run signoff-function make function
 run xcheck make xcheck
 run xcheck-bad make xcheck-bad
 run next-error-bad make next-error-bad
+run core-reset-errors make core-reset-errors
 run async-reads make async-reads
 run async-reads-bad make async-reads-bad
 run flow-ci make flow-ci

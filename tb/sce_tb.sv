@@ -1282,6 +1282,103 @@ module sce_tb;
     clear_status();
   endtask
 
+  // two jobs that raise all four error kinds, with DONE and the errors cleared after each
+  task automatic raise_every_error();
+    logic [31:0] status;
+    int row_end;
+    load_case("next_error");
+    row_end = 0;
+    while (row_end < act_total && act_beats[row_end][128] == 1'b0) row_end++;
+    if (row_end == 0) fatal("next_error: its first activation beat already ends a row");
+    act_beats[row_end][128] = 1'b0;
+    act_beats[0][128] = 1'b1;
+    wgt_beats[wgt_total - 1][128] = 1'b0;
+    wgt_beats[0][128] = 1'b1;
+    job_words[12] = job_words[12] | ACT_FRAME | WGT_FRAME;
+    if (job_words[12] != (WGT_OVERFLOW | ACT_FRAME | WGT_FRAME))
+      fatal($sformatf("next_error with both tlast moves raises 0x%03h", job_words[12]));
+    write_layer_of("next_error");
+    clear_status();
+    start_job(1'b1, 1'b1);
+    finish_error_job("job with three port errors");
+    cfg_write(ADDR_STATUS, DONE | ERROR_BITS);
+    load_case("saturation");
+    if (job_words[12] != ACC_SATURATED) fatal($sformatf("saturation raises 0x%03h", job_words[12]));
+    write_layer_of("saturation");
+    start_job(1'b1, 1'b1);
+    finish_error_job("job with a clip");
+    cfg_write(ADDR_STATUS, DONE | ERROR_BITS);
+    read_status(status);
+    expect_equal("STATUS after clearing DONE and the four errors", status & (BUSY | DONE | ERROR_BITS), 0);
+
+  endtask
+
+  // A core reset sets CORE_RESET and no error bit, whichever of the second and third cfg_clk edges after the pin's
+  // fall brings the core-reset flag to the control logic (Sokolovite-SCE interface, Resets). Two jobs raise all four
+  // error kinds and software clears the bits, so every kind's toggle stands at 1 when a core reset in a later job,
+  // which raises no error, clears it. The pin falls a few core_clk periods before a cfg_clk edge, so the toggles have
+  // changed by that edge. The bench's own runs bring the flag at the second edge; the harness of
+  // tests/core_reset_errors holds the flag synchronizer's first stage through the first edge, as a metastable
+  // resolution may, and so brings it at the third.
+  task automatic core_reset_after_errors();
+    logic [31:0] status;
+    int bound;
+    int errors_before;
+    no_stalls();
+    // a core reset during the weights of a job without errors, its pin falling 1.6, 2.6 or 3.6 core_clk periods
+    // before a cfg_clk edge, each after all four kinds were raised and cleared
+    for (int step = 0; step < 3; step++) begin
+      errors_before = errors;
+      raise_every_error();
+      cfg_write(ADDR_IRQ_ENABLE, ERROR_BITS);
+      load_case("small");
+      write_layer_of("small");
+      start_job(1'b1, 1'b1);
+      bound = 0;
+      while (wgt_index < 8 && bound < PROGRESS_LIMIT) begin
+        @(posedge core_clk);
+        bound++;
+      end
+      if (wgt_index < 8) fatal("core_reset_after_errors: weights not accepted");
+      @(posedge cfg_clk);
+      #(cfg_period - (1.6 + step) * core_period);
+      core_rst_n = 1'b0;
+      job_active = 1'b0;
+      act_window = 1'b0;
+      wgt_window = 1'b0;
+      arm_out(0);
+      cfg_wait(5);
+      read_status(status);
+      if ((status & (CORE_IN_RESET | CORE_RESET)) != (CORE_IN_RESET | CORE_RESET))
+        fail($sformatf("STATUS 0x%08h during a core reset after cleared errors lacks CORE_IN_RESET and CORE_RESET",
+                       status));
+      if ((status & ERROR_BITS) != 0)
+        fail($sformatf("STATUS 0x%08h: error bits set by a core reset %0.1f core_clk periods before a cfg_clk edge",
+                       status, 1.6 + step));
+      if (cfg_irq) fail("cfg_irq high during a core reset after cleared errors, with only the errors enabled");
+      load_case("small");
+      core_reset_release();
+      arm_act(act_total);
+      arm_wgt(wgt_total);
+      wait_core_flag_clear();
+      read_status(status);
+      if ((status & CORE_RESET) == 0) fail($sformatf("STATUS 0x%08h after a core reset lacks CORE_RESET", status));
+      if ((status & ERROR_BITS) != 0)
+        fail($sformatf("STATUS 0x%08h: error bits after a core reset %0.1f core_clk periods before a cfg_clk edge",
+                       status, 1.6 + step));
+      if (cfg_irq) fail("cfg_irq high after a core reset that followed cleared errors, with only the errors enabled");
+      clear_status();
+      // the job after the reset raises no error either
+      start_job(1'b0, 1'b0);
+      finish_job('0, 1'b0);
+      if (cfg_irq) fail("cfg_irq high after a clean job that followed a core reset, with only the errors enabled");
+      $display("core reset %0.1f core_clk periods before a cfg_clk edge, after cleared errors: %s", 1.6 + step,
+               errors == errors_before ? "pass" : "fail");
+    end
+    cfg_write(ADDR_IRQ_ENABLE, 0);
+    clear_status();
+  endtask
+
   // with test_mode high the reset pins act without the synchronizers, so the core reset flag clears in the first
   // cfg_clk cycle after the pin rises, and a cfg_rst_n pulse that spans no cfg_clk edge resets nothing
   task automatic resets_in_test_mode();
@@ -1676,6 +1773,7 @@ module sce_tb;
 
     short_core_reset_sweep();
     stale_beats_after_reset();
+    core_reset_after_errors();
   endtask
 
   // a start written after a cfg reset waits in the crossing while the job that ran through the reset finishes on its
@@ -2042,6 +2140,7 @@ module sce_tb;
       "errors": test_errors();
       "next_job_errors": test_next_job_errors();
       "core_reset": test_core_reset();
+      "core_reset_after_errors": core_reset_after_errors();
       "cfg_reset": test_cfg_reset();
       "stale_beats_after_reset": stale_beats_after_reset();
       "short_core_reset": short_core_reset_sweep();

@@ -1,6 +1,7 @@
 # Every DFFHQN and DFFLQN flip-flop becomes its SDFH or SDFL twin, which has the
-# same drive and an inverting output as well. The asynchronous-reset flops of
-# the reset synchronizers (DFFASRHQN) have no scan twin and stay.
+# same drive and an inverting output as well. The asynchronous-reset flops
+# (DFFASRHQN) of the reset synchronizers, the core-reset flag and the error
+# crossing have no scan twin and stay.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
