@@ -2,13 +2,15 @@
 # OpenRCX on the routed block of run r05 by up to 14% a layer; the factors
 # fitted there left M2 to M6 at -2.4, +0.4, +1.2, +2.7 and +0.9% on average
 # over the routed blocks of r09, r10, r11 and r13 (make own-checks), and the
-# factors below are r05's times those means. Resistance and the vias stay as
-# the platform gives them (Sokolovite-SCE flow set-up, Wire RC table).
+# factors of M2 to M5 below are r05's times those means. M6's is that factor
+# (0.868) times one plus the mean of its six readings with it, r09 to r15
+# (-1.4%). Resistance and the vias stay as the platform gives them
+# (Sokolovite-SCE flow set-up, Wire RC table).
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set scene [sta::cmd_scene]
 set unit [sta::distance_ui_sta 1.0]
-foreach {name factor} {M2 0.850 M3 0.971 M4 0.934 M5 0.885 M6 0.868} {
+foreach {name factor} {M2 0.850 M3 0.971 M4 0.934 M5 0.885 M6 0.856} {
     set layer [[ord::get_db_tech] findLayer $name]
     set_layer_rc -layer $name \
         -capacitance [expr {$factor * [sta::capacitance_sta_ui [expr {[est::layer_capacitance $layer $scene] * $unit}]]}] \
