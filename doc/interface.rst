@@ -394,9 +394,9 @@ Job                           abandoned. Memory contents undefined,       a runn
                               that producers still offer wait for
                               FLUSH or the next job
 Registers                     control registers kept, STATUS bits         registers 0x0000 to 0x002C return to
-                              already set stay set. Counters and          their reset values. Counters kept. Errors
-                              per-job errors in the core cleared          of the running job raised three or more
-                                                                          ``cfg_clk`` cycles before the release
+                              already set stay set, and the reset sets    their reset values. Counters kept. Errors
+                              no error bit. Counters and per-job errors   of the running job raised three or more
+                              in the core cleared                         ``cfg_clk`` cycles before the release
                                                                           are not reported, and those raised
                                                                           later may be
 Control side                  the core-reset flag is set with the pin     BUSY reads 0

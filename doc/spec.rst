@@ -568,10 +568,18 @@ Errors                 core to cfg   A toggle per kind, which the core flips whe
                                      control side has taken this job's done, so no change is missed at
                                      any clock ratio. During a cfg reset the change detector follows
                                      the toggle, so an error that has crossed by the release is not
-                                     reported (Sokolovite-SCE interface, Resets).
+                                     reported (Sokolovite-SCE interface, Resets). A core reset clears
+                                     the toggles within a ``core_clk`` cycle; the core reset flag, set
+                                     at once by the pin, clears the toggles' synchronizers and the
+                                     detector's previous value asynchronously and holds them clear
+                                     until its release, so the reset's change of a toggle is never
+                                     taken for an error, at whichever cfg_clk edge the flag's
+                                     synchronizer resolves.
 Core reset flag        pin to cfg    ``sce_reset_sync`` on ``cfg_clk`` driven by the raw ``core_rst_n``,
                                      read by the control logic only through an ``sce_sync`` on
-                                     ``cfg_clk``. In test mode the control logic reads the pin.
+                                     ``cfg_clk``, and used unsynchronized only as the error
+                                     crossing's asynchronous clear. In test mode the control logic
+                                     reads the pin.
 Flag release           cfg to core   The synchronized flag, for the start's check above.
 Flush                  cfg to core   CONTROL.FLUSH. The core drops beats from a register that is set
                                      only while no job runs and no start request is seen.
@@ -600,8 +608,10 @@ Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 ``cfg_clk`` flip-flops. No chain crosses a domain, so no lockup latch is needed.
 The flow swaps the flip-flops to their scan twins (``DFFHQN`` to ``SDFH``) after
 the floorplan and stitches the chains after the clock tree. The six
-asynchronous-reset flip-flops of the three reset synchronizers have no scan
-twin and stay off the chains, and no chain ends on a synchronizer's first
+asynchronous-reset flip-flops of the three reset synchronizers and the twelve
+of the error crossing (four synchronizers of two stages and the change
+detector's four previous values, which the core reset flag clears) have no
+scan twin and stay off the chains, and no chain ends on a synchronizer's first
 stage. In the RTL ``scan_out`` is tied low.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed by the reset pins.
@@ -1002,7 +1012,9 @@ reviewed (Sokolovite-SCE design review).
 * A core error sets its STATUS bit at most once a job, because only a kind's
   first error in a job flips its toggle. A bit cleared during a job is not set
   again by a second error of the same kind in that job; the next job's first
-  error of that kind sets it however soon after its start it comes.
+  error of that kind sets it however soon after its start it comes. A core
+  reset sets no error bit: the core reset flag clears the error crossing's
+  control side as the pin falls.
 * Reads of the core counters while the core is in reset answer 0.
 * CONTROL.FLUSH drops the beats that producers still offer after a core reset
   (Sokolovite-SCE design review, row 14).

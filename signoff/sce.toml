@@ -42,7 +42,7 @@ reason = "scan flip-flops are swapped and stitched after the floorplan; function
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.done_ack", "u_cfg.done_request", "u_cfg.error_toggle", "u_cfg.flush", "u_cfg.read_ack", "u_cfg.read_request", "u_cfg.start_ack", "u_cfg.start_request", "u_cfg.u_core_reset_flag_sync.q"]
-reason = "four-phase handshakes of the start, done and counter read, the core's per-kind error toggles, the flush level, and the core-reset flag as the control logic sees it, which the core waits on after its own reset, each through a two-stage sce_sync"
+reason = "four-phase handshakes of the start, done and counter read, the core's per-kind error toggles (whose two stages the core-reset flag also clears asynchronously as the pin falls, so that a core reset's change of a toggle is never taken for an error), the flush level, and the core-reset flag as the control logic sees it, which the core waits on after its own reset, each through a two-stage sce_sync"
 
 [[crossing]]
 scheme = "reset"
