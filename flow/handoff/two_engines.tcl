@@ -123,8 +123,13 @@ set links [list \
     "slice to engine_1 s_act" [list -from $registers -through [get_pins {engine_1/s_act_tdata[*] engine_1/s_act_tvalid engine_1/s_act_tlast}]] \
     "engine_1 s_act_tready to the slice" [list -through [get_pins engine_1/s_act_tready] -to [get_cells slice_register_tready]] \
     "slice to engine_0 m_out_tready" [list -from [get_cells slice_register_tready] -through [get_pins engine_0/m_out_tready]]]
+# Each link's worst path is also written out in full, clocks expanded, to
+# pair_VIEW_CORNER_paths.rpt, so that a difference between the views can be
+# traced to the launch clock, the data, the capture clock or the check.
 set table [open $work/pair_${view}_$name.tsv w]
 puts $table "link\tcheck\tslack\tendpoint"
+set paths $work/pair_${view}_${name}_paths.rpt
+file delete -force $paths
 foreach {link selection} $links {
     foreach {check side} {setup max hold min} {
         set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -133,6 +138,11 @@ foreach {link selection} $links {
         }
         set end [lindex $ends 0]
         puts $table [join [list $link $check [format %.2f [sta::time_sta_ui [$end slack]]] [get_full_name [$end pin]]] \t]
+        set report [open $paths a]
+        puts $report "=== $link, $check"
+        close $report
+        report_checks {*}$selection -path_delay $side -format full_clock_expanded -fields {slew cap input_pins} \
+            -digits 2 >> $paths
     }
 }
 close $table
