@@ -3,7 +3,7 @@ CONFIG := signoff/sce.toml
 PYTHON ?= python3
 export BUILD := build
 
-.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad next-error-bad core-reset-errors async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias layer-fit check-floorplan-final check-floorplan-chain-bad signoff lock clean
+.PHONY: all test model cases cases-check bench mutants function coverage xcheck xcheck-bad next-error-bad core-reset-errors async-reads async-reads-bad early early-ci check-floorplan-ci scan-shift scan-shift-bad own-checks own-checks-bad clock-stages estimate-bias layer-fit layer-segments check-floorplan-final check-floorplan-chain-bad signoff lock clean
 
 all: test
 
@@ -149,6 +149,10 @@ estimate-bias:
 # last own-checks (a report, not a check)
 layer-fit:
 	bash scripts/own_checks.sh layer_fit $(OWN_RESULTS)
+
+# report: the layer RC table against every signal net's RC segments by layer
+layer-segments:
+	bash scripts/own_checks.sh layer_segments $(OWN_RESULTS)
 
 # the floorplan and scan rules on the routed block
 check-floorplan-final:

@@ -835,16 +835,17 @@ between the two groups. The skew is about two level delays, one for the
 spread of a level's load and one for the macro buffers' heavier load, plus
 the wire differences within a level.
 
-The ``cfg_clk`` tree has four levels below its pin. The first ``BUFx12`` sits
-at the end of the pin's 88 um net and its own leg, and takes 78.2 ps at SS
-and 41.7 ps at FF. The two ``BUFx12`` levels below it take 25 to 58 ps each
-at SS (15 to 41 ps at FF), the ``BUFx8`` leaves 26 to 32 ps (15 to 20 ps) and
-the sink wires up to 2 ps, so its insertion lies between 155 and 228 ps at SS
-and between 87 and 146 ps at FF. These are the stage delays of r09's tree,
-whose upper levels were ``BUFx12``. The ``BUFx16f`` levels from r15 on are
-faster, and r15 reads 161.2 to 199.0 ps at SS and 93.8 to 119.7 ps at FF
-after extraction (165.4 to 218.7 ps and 97.4 to 136.4 ps at the tree stage),
-inside the limits below; the stage delays were not measured again.
+The ``cfg_clk`` tree has four levels below its pin, measured after
+extraction on r17's routed block by ``make clock-stages`` (all 143 clock pins
+traced back to the pin). The root ``BUFx16f`` sits at the end of the pin's net
+and takes, with it, 73.1 ps at SS and 39.5 ps at FF. The ``BUFx16f`` level
+below it takes 37.6 to 47.0 ps (25.2 to 34.1 ps at FF), the ``BUFx12`` level
+23.5 to 34.8 ps (14.3 to 20.3 ps), the ``BUFx8`` leaves 24.8 to 36.9 ps (14.8
+to 22.7 ps) and the sink wires 0.1 to 1.9 ps (0.1 to 2.0 ps), so its insertion
+lies between 159 and 194 ps at SS and between 94 and 119 ps at FF; r17 reads
+160.6 to 186.7 ps and 94.5 to 110.6 ps. The limits below were derived on r09's
+tree, whose upper levels were ``BUFx12`` (155 to 228 ps and 87 to 146 ps), and
+hold the tree as built.
 
 ==========  ======  ===================  ==============
 Clock       Corner  Insertion            Skew
@@ -855,8 +856,8 @@ cfg_clk     SS      150 to 230 ps        at most 60 ps
 cfg_clk     FF      85 to 150 ps         at most 45 ps
 ==========  ======  ===================  ==============
 
-The insertion limits are the sums above, widened outward to a multiple of
-5 ps. The skew limits are those of the first derivation, which
+The insertion limits are the sums above (for ``cfg_clk``, those of r09's
+tree), widened outward to a multiple of 5 ps. The skew limits are those of the first derivation, which
 r09 met at both views. The tree stage's estimate still lies above extraction,
 by 22 ps at SS and 16 ps at FF on the mean ``core_clk`` insertion of r09's tree
 with the figures above (24 and 17 ps on r10's, which was built with them), most

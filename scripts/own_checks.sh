@@ -2,8 +2,8 @@
 # usage: scripts/own_checks.sh COMMAND ARGUMENT [LIMIT]
 # commands: slvt_share ODB, utilization ODB [LIMIT], layer_rc ODB,
 # correlation ODB, stage_margins RESULTS, clock_tree RESULTS, all RESULTS,
-# bad RESULTS, and the reports clock_stages RESULTS, estimate_bias RESULTS and
-# layer_fit RESULTS
+# bad RESULTS, and the reports clock_stages RESULTS, estimate_bias RESULTS,
+# layer_fit RESULTS and layer_segments RESULTS
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -32,7 +32,7 @@ fail() {
 # CHECKS DONE is a failure whatever it printed.
 report() {
     local name=$1 status=$2 log=$3
-    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|layer_fit|correlation|stage_margins|timing|extraction|clock_tree|clock_stages|net_caps|estimate_bias): ' "$log"
+    grep -E '^(PASS|FAIL) |^(slvt_share|utilization|layer_rc|layer_fit|layer_segments|correlation|stage_margins|timing|extraction|clock_tree|clock_stages|net_caps|estimate_bias): ' "$log"
     if ! grep -q '^CHECKS DONE' "$log"; then
         fail "$name did not finish (exit $status), see $log"
         grep -E '^(Error|\[ERROR)' "$log" | head -3
@@ -237,6 +237,13 @@ layer_fit() {
     report layer_fit $? "$log"
 }
 
+# report: every signal net's RC segments charged to their layers
+layer_segments() {
+    local final=$1/6_final.odb
+    need "$final" || return 1
+    run_flow layer_segments own_layer_segments.tcl SCE_OWN_DB="$final"
+}
+
 # Stage databases can be replaced through SCE_OWN_PLACE_DB, SCE_OWN_CTS_DB and
 # SCE_OWN_GRT_DB.
 stage_margins() {
@@ -349,6 +356,7 @@ case $command in
     clock_stages) clock_stages "$argument" ;;
     estimate_bias) estimate_bias "$argument" ;;
     layer_fit) layer_fit "$argument" ;;
+    layer_segments) layer_segments "$argument" ;;
     all)
         slvt_share "$argument/6_final.odb"
         utilization "$argument/6_final.odb"

@@ -11,30 +11,7 @@ set checked_layers [setting SCE_RC_LAYERS {M2 M3 M4 M5 M6 M7}]
 set failures 0
 
 # table as the flow loads it
-# The Liberty files are read first because they set the units of set_layer_rc.
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(SCE_OWN_DB)
-# The design settings export LAYER_PARASITICS_FILE over the environment, so
-# a bad input's table comes in SCE_OWN_LAYER_RC.
-if {[env_var_exists_and_non_empty SCE_OWN_LAYER_RC]} {
-    source $::env(SCE_OWN_LAYER_RC)
-} elseif {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-    source $::env(LAYER_PARASITICS_FILE)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-}
-set tech [ord::get_db_tech]
-set scene [sta::cmd_scene]
-set table {}
-foreach name $checked_layers {
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-        error "no layer $name in the technology"
-    }
-    dict set table $name [list [expr {[est::layer_capacitance $layer $scene] * 1e9}] \
-        [expr {[est::layer_resistance $layer $scene] * 1e-6}]]
-}
+source [file join [file dirname [info script]] own_layer_table.tcl]
 dict set table signal [list [expr {[est::wire_signal_capacitance $scene] * 1e9}] \
     [expr {[est::wire_signal_resistance $scene] * 1e-6}]]
 dict set table clock [list [expr {[est::wire_clk_capacitance $scene] * 1e9}] \
