@@ -160,7 +160,9 @@ project's table again. The table has three parts, each used by one estimate:
   platform's ``setRC.tcl`` is loaded and the capacitance of M2 to M6 scaled by
   the factors below: those fitted on the routed block of r05, times one plus
   the mean error that the layer RC check read with them on r09, r10, r11 and
-  r13 (M2 -2.4%, M3 +0.4%, M4 +1.2%, M5 +2.7%, M6 +0.9%). Resistance and the vias
+  r13 (M2 -2.4%, M3 +0.4%, M4 +1.2%, M5 +2.7%, M6 +0.9%). From r17 on M6's
+  factor is r14's times one plus the mean of its six readings from r09 to r15
+  (-1.4%). Resistance and the vias
   stay as the platform gives them (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6
   and V7 8.2 ohm, V8 6.3 ohm), which the sign-off extraction sets too.
 * Unassigned signal wire (``set_wire_rc -signal``), used by placement and the
@@ -183,7 +185,7 @@ M2             46.2        0.1845          0.871   0.850   0.1568
 M3             36.3        0.1540          0.967   0.971   0.1495
 M4             20.3        0.1894          0.923   0.934   0.1769
 M5             19.3        0.1716          0.862   0.885   0.1519
-M6             11.9        0.1761          0.860   0.868   0.1529
+M6             11.9        0.1761          0.860   0.856   0.1508
 M7             12.5        0.1470          1       1       0.1470
 unassigned     36.6        0.1733          r07     r07     0.1634
 clock          28.4        0.1445          r09     r09     0.1517
@@ -206,9 +208,18 @@ on M6: on M2 and M5 a single layout's sample cannot resolve the 5% limit, and
 with one table the two layers read +0.5 to -5.4% and +0.9 to +6.2% over r09 to
 r13. That scatter is why the factors were recentred on the mean of four runs
 rather than fitted again on one. At r15 M6 read -6.5% (256 nets, 11,365 um,
-interval 3.9%), its first miss: taken to the present factor its readings
-since r09 are -0.4, +1.4, +1.3, -2.2, -2.1 and -6.5%, and a factor recentred
-on their mean would still read r15 at -5.1%, so the table is unchanged. The closing runs'
+interval 3.9%), its first miss. Its readings from r09 to r15 were -0.4, +1.4,
++1.3, -2.2, -2.1 and -6.5% with the factor of r14, whose mean (-1.4%) the
+factor of r17 takes, and r17 reads +0.7% (184 nets, interval 4.5%). At r17 M2
+and M5 read -5.9% and -7.9% (188 and 81 nets, intervals 5.6% and 6.9%), so the
+scatter of those two layers now crosses the limit on one layout. ``make
+layer-segments`` measures each layer on every signal net's RC segments instead
+(OpenRCX with no merging, each segment's ground and coupling capacitance
+charged to its shape's layer, the sum equal to the nets' totals). On r17 it
+reads M2 +10.4%, M3 +4.0%, M4 -1.1%, M5 +3.2%, M6 +3.5% and M7 -9.6% (732 um)
+against the table, so the segments near the pins, which the per-net sample
+leaves out, carry more capacitance a micron on M2 than the long nets do. The
+check keeps its per-net method, and the table is fitted to it. The closing runs'
 figures are in Figures of the closing runs below. M7 carries too little
 signal wire on this block to be measured (one net at r09 and at r10): the
 global router fills M2 to M4 first and leaves M7 at 0.18% of its capacity
@@ -503,6 +514,16 @@ its spread lies between -16.4 and +40.5 ps (largest at lane 4's
 route's 20.1 ps, both inside their limits. The tree stage's 10 ps lies inside its
 window, and the endpoints that it reads more than 10 ps optimistic keep their
 slack at sign-off because the global route repairs them again.
+
+r17 breaks both limits (``signoff/pending``, stage_margins). Placement
+repaired to +13.4 ps and reads 8 of the 200 worst sign-off endpoints more
+than 60 ps beyond its margin, up to 231.6 ps, all on input ports
+(``s_wgt_tdata[39]`` to ``[42]`` into ``u_wgt_unpack.entry_data[0]`` and
+``m_out_tready`` into a clock gate's enable). The tree stage's hold repair
+(746 hold buffers, 278 at r15) lengthens those paths after placement, for
+``s_wgt_tdata[41]`` from 80.3 ps to 316.7 ps at SS (318.0 ps at sign-off). The
+tree stage's spread is 52.8 ps on one endpoint (``u_act_unpack.first_bytes[10]``)
+and the global route's 23.5 ps.
 
 At global route the two demands conflicted up to r10: 10 ps was the largest
 optimism seen, while the limit asked for a margin of -2.7 ps or less. With

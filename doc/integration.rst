@@ -6,8 +6,11 @@ inside. Its outline is estimated in Sokolovite-SCE specification, Floorplan,
 and the measured outline is given in the run records in ``runs/`` and in the
 LEF. Ports, registers and the behaviour at the ports are given in
 Sokolovite-SCE interface. The figures below name the run that measured them.
-Run r14 passes the sign-off command, but the block is not yet signed off (see
-Open items). The hand-off views of release 1.4 are r14's.
+Run r17 passes the sign-off command, but the block is not yet signed off (see
+Open items). The hand-off views of release 1.5 are r17's. Release 1.5's RTL
+carries the core errors' crossing as a toggle per kind, and the core-reset
+flag clears the crossing's control side asynchronously, so a core reset sets
+no error bit (Sokolovite-SCE interface, Resets).
 
 
 Clocks and resets
@@ -26,26 +29,26 @@ to the block's clock pin with the insertion delay of the Liberty model.
 ========  ======  ============  =================
 Clock     Corner  Mean arrival  Model insertion
 ========  ======  ============  =================
-core_clk  SS      297.8 ps      229.2 to 319.7 ps
-core_clk  TT      224.3 ps      176.5 to 248.6 ps
-core_clk  FF      182.8 ps      145.8 to 208.2 ps
-cfg_clk   SS      196.4 ps      132.4 to 197.0 ps
-cfg_clk   TT      143.8 ps      99.6 to 149.9 ps
-cfg_clk   FF      114.1 ps      81.0 to 122.3 ps
+core_clk  SS      296.5 ps      220.0 to 318.0 ps
+core_clk  TT      222.6 ps      170.9 to 246.4 ps
+core_clk  FF      181.0 ps      142.6 to 206.1 ps
+cfg_clk   SS      162.4 ps      113.3 to 155.3 ps
+cfg_clk   TT      119.5 ps      88.0 to 120.5 ps
+cfg_clk   FF      96.6 ps       73.6 to 100.2 ps
 ========  ======  ============  =================
 
-The mean arrival is the r14 sign-off's (functional mode, after extraction),
+The mean arrival is the r17 sign-off's (functional mode, after extraction),
 as the header of the hand-off constraints gives it. The insertion is the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.4 models
-on the r14 database: the earliest early and the latest late arrival at a
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.5 models
+on the r17 database: the earliest early and the latest late arrival at a
 flip-flop or macro clock pin, with the constraints' 5% derate. The skew of the
 port registers against the mean is held to 50 ps on ``core_clk`` and 500 ps
-on ``cfg_clk``; the sign-off reads 16.7, 14.1 and 14.5 ps on ``core_clk`` and
-29.3, 23.1 and 18.9 ps on ``cfg_clk`` at SS, TT and FF (r14). Over every
+on ``cfg_clk``; the sign-off reads 17.7, 15.9 and 15.0 ps on ``core_clk`` and
+12.4, 9.0 and 6.9 ps on ``cfg_clk`` at SS, TT and FF (r17). Over every
 flip-flop and macro clock pin of the block, with the derate, ``core_clk``
-arrives at 290.0 to 344.6 ps at SS (54.6 ps of skew) and 176.3 to 216.5 ps at
-FF (40.2 ps), and ``cfg_clk`` at 176.8 to 225.0 ps and 100.6 to 132.0 ps
-(``make own-checks``, r14). The clock gates are copied among
+arrives at 279.1 to 345.0 ps at SS (65.9 ps of skew) and 172.3 to 215.2 ps at
+FF (42.9 ps), and ``cfg_clk`` at 160.6 to 186.7 ps (26.1 ps) and 94.5 to
+110.6 ps (16.1 ps) (``make own-checks``, r17). The clock gates are copied among
 their registers and sit at the leaf level of the tree (Sokolovite-SCE
 specification, Clock distribution).
 
@@ -192,43 +195,43 @@ clock.
 
 The figures below are the models' own at an ideal clock, an undriven input
 and 4 fF, the delays with the chip's derate, as ``ports_*.rpt`` of the hand-off
-views gives them for the functional mode (release 1.4 models on the r14
+views gives them for the functional mode (release 1.5 models on the r17
 database). Each is the least and greatest over the bits and both edges.
 
 ====================================================  ========  ===========  ===============  ===============  ===============
 Ports                                                 Clock     Figure       SS               TT               FF
 ====================================================  ========  ===========  ===============  ===============  ===============
-``s_act_tdata``                                       core_clk  setup        -155.4 to 96.4   -121.8 to 34.0   -101.9 to 3.3
-                                                                hold         33.1 to 229.7    55.4 to 178.3    68.2 to 150.7
-``s_act_tvalid``, ``tlast``                           core_clk  setup        -1.3 to 49.0     -22.2 to 2.8     -31.3 to -18.7
-                                                                hold         47.1 to 200.9    65.8 to 158.2    75.3 to 136.2
-``s_wgt_tdata``                                       core_clk  setup        -126.7 to 51.9   -106.4 to -3.8   -93.9 to -28.6
-                                                                hold         112.6 to 204.8   102.1 to 165.7   91.4 to 144.9
-``s_wgt_tvalid``, ``tlast``                           core_clk  setup        -96.0 to 26.7    -68.9 to 9.0     -54.6 to 5.1
-                                                                hold         140.7 to 169.2   106.4 to 122.8   86.0 to 99.1
-``m_out_tready``                                      core_clk  setup        145.9 to 157.7   70.3 to 87.2     34.8 to 48.6
-                                                                hold         190.8 to 209.6   157.6 to 168.2   136.8 to 145.3
-``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``  cfg_clk   setup        -59.1 to 629.9   -47.4 to 439.0   -39.5 to 332.1
-                                                                hold         -84.8 to 105.4   -53.0 to 82.7    -31.2 to 71.8
-``scan_in[0]`` to ``[14]``                            core_clk  setup        -161.9 to -51.2  -121.4 to -27.3  -101.1 to -15.5
-                                                                hold         128.8 to 239.9   93.6 to 179.3    71.4 to 146.4
-``scan_in[15]``                                       cfg_clk   setup        -49.8 to -49.4   -37.5 to -36.7   -30.7 to -29.0
-                                                                hold         90.3 to 102.6    67.4 to 74.1     52.9 to 59.6
-``core_rst_n``                                        core_clk  recovery     24.9             21.1             19.1
-                                                                removal      293.4            224.7            187.4
-``core_rst_n``                                        cfg_clk   recovery     25.1             21.3             19.4
-                                                                removal      171.0            125.8            101.8
-``cfg_rst_n``                                         cfg_clk   recovery     6.2              4.8              4.0
-                                                                removal      187.3            140.9            115.7
-``m_out_tdata``, ``m_out_tlast``                      core_clk  early, late  365.7, 496.8     275.0, 365.4     221.3, 290.3
-``m_out_tvalid``                                      core_clk  early, late  413.0, 607.2     308.7, 447.2     248.0, 355.8
-``s_act_tready``                                      core_clk  early, late  472.5, 695.7     349.6, 503.2     277.7, 392.3
-``s_wgt_tready``                                      core_clk  early, late  517.5, 642.6     390.3, 482.8     316.7, 392.2
-``cfg_ack``, ``cfg_irq``, ``cfg_rdata``               cfg_clk   early, late  253.4, 676.5     185.3, 478.6     146.2, 368.6
-``scan_out[0]`` to ``[14]``                           core_clk  early, late  374.5, 619.9     280.8, 465.9     225.8, 374.6
-``scan_out[15]``                                      cfg_clk   early, late  323.7, 368.8     236.5, 267.6     185.2, 210.1
-``core_clk``                                          -         insertion    229.2 to 319.7   176.5 to 248.6   145.8 to 208.2
-``cfg_clk``                                           -         insertion    132.4 to 197.0   99.6 to 149.9    81.0 to 122.3
+``s_act_tdata``                                       core_clk  setup        -98.3 to 72.6    -91.7 to 12.1    -85.8 to -15.5
+                                                                hold         63.6 to 182.1    81.6 to 152.8    89.1 to 135.1
+``s_act_tvalid``, ``tlast``                           core_clk  setup        -11.8 to 14.6    -32.7 to -6.4    -42.1 to -16.8
+                                                                hold         77.5 to 221.7    83.1 to 170.0    86.4 to 140.7
+``s_wgt_tdata``                                       core_clk  setup        -98.8 to 56.0    -89.1 to 0.6     -82.6 to -22.2
+                                                                hold         70.8 to 188.2    77.4 to 153.2    78.8 to 135.3
+``s_wgt_tvalid``, ``tlast``                           core_clk  setup        -93.4 to 26.3    -68.3 to 8.9     -55.1 to -0.6
+                                                                hold         135.8 to 166.8   103.5 to 122.6   87.5 to 99.6
+``m_out_tready``                                      core_clk  setup        138.7 to 143.8   75.1 to 75.7     37.7 to 43.0
+                                                                hold         180.9 to 198.4   148.3 to 159.8   128.4 to 138.7
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``  cfg_clk   setup        -20.1 to 562.6   -20.2 to 384.0   -19.3 to 280.7
+                                                                hold         -129.9 to 76.6   -83.3 to 64.2    -54.2 to 59.6
+``scan_in[0]`` to ``[14]``                            core_clk  setup        -155.4 to -46.4  -115.8 to -27.2  -95.5 to -15.8
+                                                                hold         128.9 to 234.7   92.7 to 174.2    70.4 to 140.9
+``scan_in[15]``                                       cfg_clk   setup        -16.5 to -16.0   -12.5 to -8.8    -10.4 to -4.3
+                                                                hold         59.7 to 75.7     46.5 to 54.8     37.2 to 43.2
+``core_rst_n``                                        core_clk  recovery     33.6             29.9             27.2
+                                                                removal      279.6            211.5            175.2
+``core_rst_n``                                        cfg_clk   recovery     34.0             30.2             27.5
+                                                                removal      115.3            84.2             70.1
+``cfg_rst_n``                                         cfg_clk   recovery     6.6              5.1              4.3
+                                                                removal      157.1            120.8            102.0
+``m_out_tdata``, ``m_out_tlast``                      core_clk  early, late  356.4, 503.4     266.0, 366.4     214.1, 288.9
+``m_out_tvalid``                                      core_clk  early, late  411.3, 710.8     306.3, 532.6     245.7, 434.2
+``s_act_tready``                                      core_clk  early, late  480.1, 635.4     353.0, 462.7     280.2, 365.6
+``s_wgt_tready``                                      core_clk  early, late  523.7, 646.8     389.7, 483.3     311.8, 390.0
+``cfg_ack``, ``cfg_irq``, ``cfg_rdata``               cfg_clk   early, late  225.5, 561.1     168.7, 398.4     135.7, 306.4
+``scan_out[0]`` to ``[14]``                           core_clk  early, late  412.1, 669.6     309.3, 493.0     245.1, 390.3
+``scan_out[15]``                                      cfg_clk   early, late  287.1, 330.0     211.4, 240.7     166.6, 190.4
+``core_clk``                                          -         insertion    220.0 to 318.0   170.9 to 246.4   142.6 to 206.1
+``cfg_clk``                                           -         insertion    113.3 to 155.3   88.0 to 120.5    73.6 to 100.2
 ====================================================  ========  ===========  ===============  ===============  ===============
 
 For an output the table gives the least early delay and the greatest late
@@ -256,32 +259,32 @@ model's slack less the block's, so a positive difference is optimism. It must
 lie between -25 and +2 ps, and ``flow/handoff/compare_arcs.py`` fails on any
 port outside or any check timed on one side only.
 
-The figures below come from release 1.4's models on the r14 database. The
+The figures below come from release 1.5's models on the r17 database. The
 two modes give the same ranges, over 1,854 checks in the functional mode and
 1,848 in the shift mode at each corner (the reset pins are held in shift).
 
 =================================  ===============  ===============  ===============
 Checks, both modes                 SS               TT               FF
 =================================  ===============  ===============  ===============
-inputs, setup                      -0.1 to +0.1 ps  -0.0 to +0.1 ps  -0.1 to +0.1 ps
-inputs, hold                       -0.1 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.0 ps
-outputs, maximum delay             -0.0 to -0.0 ps  -0.1 to -0.0 ps  -0.1 to -0.0 ps
+inputs, setup                      -0.0 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.2 ps
+inputs, hold                       -0.1 to -0.0 ps  -0.2 to +0.0 ps  -0.1 to +0.0 ps
+outputs, maximum delay             -0.1 to -0.0 ps  -0.1 to -0.0 ps  -0.1 to -0.0 ps
 outputs, minimum delay             +0.0 to +0.1 ps  +0.0 to +0.1 ps  +0.0 to +0.1 ps
-reset pins, recovery (functional)  +0.0 to +0.0 ps  -0.1 to -0.0 ps  -0.1 to -0.0 ps
-reset pins, removal (functional)   -0.0 to -0.0 ps  -0.0 to -0.0 ps  -0.0 to -0.0 ps
-insertion, earliest and latest     -0.0 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.1 ps
-all, 45 ps inputs and 10 fF loads  -1.1 to +1.3 ps  -0.8 to +0.9 ps  -0.6 to +0.7 ps
+reset pins, recovery (functional)  +0.0 to +0.0 ps  -0.0 to -0.0 ps  -0.0 to -0.0 ps
+reset pins, removal (functional)   -0.1 to -0.1 ps  -0.1 to -0.0 ps  -0.1 to +0.0 ps
+insertion, earliest and latest     -0.1 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.1 ps
+all, 45 ps inputs and 10 fF loads  -1.2 to +1.4 ps  -0.9 to +1.0 ps  -0.7 to +0.8 ps
 =================================  ===============  ===============  ===============
 
-Between the tables' points the largest optimism is +1.3 ps, on the maximum
-delay of ``scan_out[0]`` to ``[14]`` at SS (+1.5 ps at r11). Release 1.2's single models read, at SS, up to +40.7 ps
+Between the tables' points the largest optimism is +1.4 ps, on the maximum
+delay of ``scan_out[15]`` at SS (r17, +1.5 ps at r11). Release 1.2's single models read, at SS, up to +40.7 ps
 on input setup, +26.9 ps on input hold, +48.8 ps on output minimum delay,
 +121.1 ps on ``m_out_tvalid``'s and +171.4 and +174.0 ps on the reset pins.
 
 ``make handoff-bad`` shows the comparison failing on two bad pairs built from
 the same characterization at SS: one whose early delay tables are its late
-ones (+260.2 ps optimistic at worst, 364 checks outside) and one whose checks
-leave out the block's derate (+41.5 ps, 1,121 checks outside), at r14.
+ones (+224.2 ps optimistic at worst, 364 checks outside) and one whose checks
+leave out the block's derate (+37.9 ps, 1,121 checks outside), at r17.
 
 
 Two engines
@@ -296,7 +299,7 @@ flip-flop of its own. ``cfg`` ports are top ports, ``scan_en``, ``test_mode``
 and ``scan_in`` are tied low, and the slice's clock runs through seven
 ``BUFx4`` and a ``BUFx16f`` from the ``core_clk`` port, which stands for the
 chip's balancing. The top is timed at SS and FF under the block's clocks,
-uncertainty and derate, once from the release 1.4 models and once from both
+uncertainty and derate, once from the release 1.5 models and once from both
 engines' netlists with their SPEF (``flow/handoff/two_engines.tcl``).
 OpenSTA's instance SPEF annotates only the nets that an instance drives, so
 the RC of the engines' ``core_clk``, ``s_act`` and ``m_out_tready`` port wires
@@ -306,25 +309,24 @@ Other top nets have no parasitics.
 ===================================  ======  =======================  =======================
 Link                                 Check   SS: models, netlists     FF: models, netlists
 ===================================  ======  =======================  =======================
-first engine's ``m_out`` to slice    setup   607.8, 614.1 (-6.4)      742.0, 747.9 (-5.9)
-                                     hold    34.7, 32.9 (+1.8)        47.8, 43.9 (+3.8)
-slice to second engine's ``s_act``   setup   455.0, 456.6 (-1.6)      753.6, 755.5 (-1.9)
-                                     hold    112.8, 131.3 (-18.5)     21.2, 28.3 (-7.1)
-second engine's ``s_act_tready``     setup   517.6, 519.8 (-2.2)      706.3, 707.9 (-1.5)
-to slice                             hold    140.8, 139.4 (+1.4)      102.5, 101.3 (+1.2)
-slice to first engine's              setup   373.2, 375.3 (-2.1)      705.4, 707.5 (-2.1)
-``m_out_tready``                     hold    144.1, 162.0 (-18.0)     28.4, 34.2 (-5.8)
+first engine's ``m_out`` to slice    setup   513.9, 519.3 (-5.4)      664.1, 669.1 (-5.0)
+                                     hold    25.2, 24.3 (+0.9)        39.5, 38.7 (+0.8)
+slice to second engine's ``s_act``   setup   491.9, 492.2 (-0.4)      769.4, 771.6 (-2.2)
+                                     hold    121.0, 137.9 (-16.9)     31.3, 37.7 (-6.4)
+second engine's ``s_act_tready``     setup   576.5, 577.8 (-1.4)      732.4, 733.0 (-0.7)
+to slice                             hold    148.1, 147.2 (+0.8)      105.5, 104.9 (+0.6)
+slice to first engine's              setup   390.2, 392.2 (-2.0)      714.1, 716.1 (-2.0)
+``m_out_tready``                     hold    155.3, 170.5 (-15.2)     35.0, 40.0 (-5.0)
 ===================================  ======  =======================  =======================
 
 The table gives the worst slack in ps of each link and the difference, models
-less netlists (``two_engines.rpt`` of the hand-off views, release 1.4 on r14;
+less netlists (``two_engines.rpt`` of the hand-off views, release 1.5 on r17;
 the differences are printed to one decimal from unrounded slacks). The models
-are at most 3.8 ps optimistic, on the hold from the first engine's ``m_out``
-into the slice at FF (1.9 ps with the release 1.3 models). That is more than
-the 2 ps bound of the block's own comparison (Models against the block),
-which the models meet at the block's pins; the pair adds the slice's clock
-branch and the top's wires without parasitics, and the cause of the
-difference was not traced. The 18.5 ps of pessimism on the hold into an
+are at most 0.9 ps optimistic, on the hold from the first engine's ``m_out``
+into the slice at SS, so no link is more than the 2 ps that the block's own
+comparison allows (Models against the block). The release 1.4 models read
+3.8 ps there at FF (1.9 ps with the release 1.3 models), and the cause of
+that difference was not traced. The 16.9 ps of pessimism on the hold into an
 engine input comes from the early model's pin capacitance, which leaves out
 the port wire, so the slice's flip-flop is timed driving less than it does.
 
@@ -344,7 +346,7 @@ south       control port, ``cfg_clk``, ``cfg_rst_n``, test ports, west of    M5
 
 Buses are in bit order. The LEF gives the exact position of every pin. Each
 signal pin is a 24 nm by 84 nm shape at the die edge, 515 in all, beside the
-two supply pins (517 LEF pins at r14).
+two supply pins (517 LEF pins at r17).
 ``make handoff`` checks that every LEF pin, the supply pins included, has the
 name, direction, use, layers and shapes of the routed block's DEF pin
 (``scripts/check_lef_pins.py``), and ``make handoff-bad`` shows the check
@@ -352,7 +354,7 @@ rejecting a pin on another layer, a pin of the other direction, a pin left out
 and supply pins moved to M8.
 
 The south-east corner holds the keep-out (Sokolovite-SCE specification,
-Outline), reserved for the NPU's process monitor. At r14 it spans 196.776 to
+Outline), reserved for the NPU's process monitor. At r17 it spans 196.776 to
 247.644 um in x and 0 to 51.300 um in y in the block's coordinates, to the die
 edges. The block puts no cells, macros, rows or power straps there, and its own
 wires may cross it only on M6 and M7. The LEF obstructs M1 to M5 over the die
@@ -361,7 +363,7 @@ to M5 inside the keep-out. M8 carries the block's straps, which the LEF gives as
 obstructions, and M9 the supply pins. Neither enters the keep-out. No pin lies
 along the keep-out's span of the south edge.
 
-At r14 no instance and no supply shape lies inside (``keepout.rpt`` of the
+At r17 no instance and no supply shape lies inside (``keepout.rpt`` of the
 hand-off views), and the floorplan rule script passes the routed block's
 keep-out (``make check-floorplan-final``). At r09 no signal net crossed it; at
 r07 one scan connection crossed it on M6 and M7.
@@ -384,9 +386,9 @@ The block's static drop limit (Sokolovite-SCE specification, IR drop) is 3% of
 0.70 V, 21 mV on each rail, from ideal sources at its M9 pins. The drop of the
 NPU's grid up to those pins adds to it, so the NPU's static budget is divided
 between the two levels. The block's share is its 21 mV a rail, and the NPU's
-grid up to the block's pins has the NPU's budget less 21 mV. At r14 the block
-uses 8.93 mV on VDD (1.276%) and 9.31 mV on VSS (1.330%) of its share, at the
-workload's power of 105.6 mW, about 151 mA a rail at 0.70 V. That power counts
+grid up to the block's pins has the NPU's budget less 21 mV. At r17 the block
+uses 8.79 mV on VDD (1.26%) and 9.63 mV on VSS (1.38%) of its share, at the
+workload's power of 105.8 mW, about 151 mA a rail at 0.70 V. That power counts
 the stated SRAM figures on top of the macros' own Liberty power, and is an
 estimate. Eight engines draw about 1.2 A a rail from the NPU's grid at the
 same workload.
@@ -410,10 +412,12 @@ Scan and test mode
 The block holds 16 scan chains, chain i from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``cfg_clk``, so each chain shifts on one clock and needs no lockup latch at
-chip level. At r14 chains 0, 5 and 10 hold 580 flip-flops, the other
-``core_clk`` chains 579 and chain 15 holds 139. Each flip-flop passes its inverted output to the next scan
-input, so a chain of odd length delivers its input inverted. Each ``scan_in``
-and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
+chip level. At r17 the chains hold 8,815 flip-flops. Chains 0, 5 and 10 hold
+580, the other ``core_clk`` chains 579 and chain 15 holds 127. The 12
+flip-flops of the error crossing are not in the chains, because they have an
+asynchronous clear and no scan twin. Each flip-flop passes its inverted
+output to the next scan input, so a chain of odd length delivers its input
+inverted. Each ``scan_in`` and ``scan_out`` pin has a ``BUFx4`` beside it. The order of every chain is
 given in ``scan_chains.rpt`` of the hand-off views, traced on the routed
 netlist from ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -502,8 +506,8 @@ View                    Contents
 
 The folder also holds the reports quoted above: ``clocks_*.rpt`` (insertion
 and skew at each corner), ``ports_*.rpt``, ``arcs_*.rpt``, ``keepout.rpt`` and
-``lef_pins.log``, and ``README.txt`` with the database's digest (r14:
-d541bc533d67). On the r09 database at SS the stand-alone functional constraints give the sign-off's
+``lef_pins.log``, and ``README.txt`` with the database's digest (r17:
+b20313b2089f). On the r09 database at SS the stand-alone functional constraints give the sign-off's
 worst setup slack (+18.7 ps). Their worst hold slack is +10.9 ps, on the same
 path from ``scan_in[14]`` that the sign-off reads at +10.1 ps. Port slacks can
 differ a little between the two, because the source constraints choose their
@@ -521,10 +525,10 @@ synchronous reset of the core's flip-flops. The slowest path from the clock
 pin to the output therefore starts at the core reset synchronizer's release,
 not at the output register. It cannot move the output, because the output
 register is held at 0 by the same reset through the releasing edge, but the
-late model takes it all the same (602.6 to 607.2 ps at SS on the r14
+late model takes it all the same (698.1 to 710.8 ps at SS on the r17
 database), and the late arcs of ``s_act_tready`` and ``s_wgt_tready`` come from
 the same synchronizer. The early model has the fastest path to each output
-(413.0 to 422.4 ps at SS for ``m_out_tvalid``, r14). Up to release 1.2 the models
+(411.3 to 419.0 ps at SS for ``m_out_tvalid``, r17). Up to release 1.2 the models
 had the slowest path alone, so a receiver's hold check on these three outputs
 read 65 to 121 ps optimistic at SS.
 
@@ -612,34 +616,37 @@ tree at SS less what the faster cells gave back. At r07 the model's
 Open items
 ----------
 
-Run r14 (``make signoff``, whose database and views are those of a clean
-checkout of commit dfdd6f9) passes the sign-off command (SIGNOFF PASS), but
-the block is not yet signed off, because three of the project's own checks
-fail in the same run. They stand in ``signoff/pending`` with their figures, causes
-and the attempts made.
+Run r17 (the flow at commit 8c5e56a, sign-off and views at a4e231e) passes the
+sign-off command (SIGNOFF PASS, 29 checks passed), but the block is not yet
+signed off, because two of the project's own checks fail in the same run.
+They stand in ``signoff/pending`` with their figures, causes and the attempts
+made.
 
-* M7 cannot be measured for the layer RC table. Only three nets of at least
-  5 um run 90% on M7 (20 are needed), because the global router gives M7
-  0.21% of its capacity. M2 to M6 and both unassigned-wire values lie within
-  2.3% of extraction (Sokolovite-SCE flow set-up, Wire RC table).
+* The per-net check of the layer RC table misses on three layers
+  (Sokolovite-SCE flow set-up, Wire RC table). M2 reads -5.9% and M5 -7.9%
+  against extraction, over the 5% limit, with sampling intervals of 5.6% and
+  6.9%. M7 cannot be measured, because no net of at least 5 um runs 90% on M7
+  (20 are needed), and the global router gives M7 little of its capacity
+  (0.19% at r17). M6 passes at +0.7% (r17).
 * The stage spreads against sign-off exceed their limits at placement
-  (63.9 ps on three of the 200 worst endpoints, limit 60 ps, all in the lanes'
-  pick logic) and at global route (27.5 ps on four, limit 25 ps, all at the
-  fetch unit's enables) (Sokolovite-SCE flow set-up, Stage margins). The tree
-  stage passes.
-* The clock-tree check reads ``cfg_clk`` at up to 235.8 ps at SS at the tree
-  stage, over its 230 ps bound; extracted, every clock lies within its bounds
-  (Clocks and resets).
+  (231.6 ps, with 8 of the 200 worst endpoints outside the 60 ps limit) and at
+  the tree stage (52.8 ps, with one outside the 40 ps limit) (Sokolovite-SCE
+  flow set-up, Stage margins). The placement outliers are input-port paths
+  (``s_wgt_tdata`` into ``u_wgt_unpack.entry_data``, and ``m_out_tready`` into
+  a clock gate's enable), whose delay the tree stage's hold repair lengthens
+  with its 746 hold buffers. The global-route spread passes at 23.5 ps (r17).
 
 These items remain for integration:
 
-* The hand-off views are built from r14's database of the flow variant
-  ``eco``, in which the ECO stage swapped one buffer of a lane's pick-position
-  distribution to SLVT because extraction read one setup endpoint at
-  -0.5 ps. ``README.txt`` of the hand-off views gives its digest.
-* Hold inside the block is +7.4 ps at SS and +7.8 ps at FF (r14). A top that
-  times the block flat may read 4 to 6 ps less, which leaves little; the
-  paths are a scan input and a scan link across clock branches.
+* The hand-off views are built from r17's database of the flow variant
+  ``eco``, in which the ECO stage added one hold buffer before the scan input
+  of ``u_out_pack.m_out_tdata[57]``, because extraction read its hold at
+  +2.8 ps, under the stage's 5 ps margin. ``README.txt`` of the hand-off
+  views gives the database's digest.
+* Hold inside the block is +9.4 ps at SS and +11.6 ps at FF (r17). A top that
+  times the block flat may read 4 to 6 ps less, which leaves little. At both
+  corners the worst path runs from ``scan_in[2]`` into the scan input of
+  ``u_fetch.act_values_next[45]``.
 * The late arcs of the three reset-gated handshake outputs come from the
   reset release path (Clock to output of m_out_tvalid), which cannot move the
   outputs, so a receiver's setup check on them is pessimistic by the gap
@@ -650,9 +657,9 @@ These items remain for integration:
 * The shift models are characterized with the flip-flops' scan enables held
   instead of the ``scan_en`` pin, because OpenSTA leaves the registers behind
   a clock gate unclocked when the gate's test enable is held (Timing models).
-* Two engines timed from the models read their links at most 3.8 ps
-  optimistic (a hold at FF, more than the block's own comparison allows, not
-  traced) and up to 18.5 ps pessimistic against their netlists (Two engines).
+* Two engines timed from the models read their links at most 0.9 ps
+  optimistic (a hold at SS) and up to 16.9 ps pessimistic against their
+  netlists (Two engines, r17).
   The top's own nets carry no parasitics there.
 * Figures through the fakeram macros, and the macros' power, rest on their
   typical-only views and the stated SRAM figures, and are estimates.
@@ -665,5 +672,5 @@ These items remain for integration:
 * The scan shift simulation checks each chain's continuity, length and
   inversion, not the order of its flip-flops, and has no timing.
 
-The third row of ``signoff/pending``, the size limit of the lock, concerns
-the synthesized netlist and not the hand-off views.
+The remaining row of ``signoff/pending``, the size limit of the lock,
+concerns the synthesized netlist and not the hand-off views.

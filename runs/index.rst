@@ -27,6 +27,7 @@ r13    781184d  GDS, sign-off     +7.9       0.0         7.5        0         0 
 r14    dfdd6f9  GDS, ECO, views   +6.7       0.0         7.4        0         0 (0)      9,025.3    66,463  r14_wire_rc_eco.rst
 r15    d1cc362  GDS, ECO, views   +5.2       0.0         1.5        0         0 (0)      9,008.6    66,258  r15_margins_cfg_tree.rst
 r16    8f1253f  ECO, sign-off     +5.2       0.0         8.3        0         0 (0)      9,008.7    66,259  r16_eco_hold.rst
+r17    8c5e56a  GDS, ECO, views   +6.9       0.0         9.4        0         0 (0)      9,060.7    66,667  r17_core_reset_errors.rst
 =====  =======  ================  =========  ==========  =========  ========  =========  =========  ======  ==========================
 
 Run r12 rebuilt r11's database bit for bit on a new machine and changed the hand-off
@@ -42,3 +43,6 @@ upper levels; it reused r14's synthesis, floorplan and global placement by
 the digest of their inputs, missed setup by 12.1 ps before the ECO stage and
 was not released. Run r16 is r15's routed block through the ECO stage again,
 now on sign-off's constraints with hold repair; it has no hand-off views.
+Run r17 is the whole flow again for the RTL whose core-reset flag clears the
+error crossing's control side, with M6's recentred table factor. It is the
+hand-off of release 1.5.
