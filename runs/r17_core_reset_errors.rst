@@ -161,11 +161,29 @@ optimistic (the first engine's ``m_out`` into the slice, hold at SS) and up
 to 16.9 ps pessimistic (the slice into the second engine's ``s_act``, hold at
 SS). The 3.8 ps of release 1.4 were not traced.
 
+Release
+-------
+
+``signoff run signoff/sce.toml --release`` on this database from a clone of
+commit 98099c6 gave SIGNOFF PASS (29 passed, the locked limits and r14's
+recorded figures compared, 1,047 s): release 1.5 is commit 98099c6. ``signoff
+run signoff/sce.toml --record`` at the same commit then gave SIGNOFF PASS (28
+passed) and wrote ``runs/signoff.csv``. CI was rehearsed on a clean clone of
+6aafbe4 with an empty HOME: 13 passed, 0 failed, in 15.4 minutes on 6
+threads.
+
 Open after this run
 -------------------
 
 * Layer RC: M2 and M5 miss (new), M7 is not measurable (``signoff/pending``).
 * Stage spreads at placement and the tree stage (new, ``signoff/pending``).
 * Hold at +9.4 ps at SS, less than the 10 ps a flat top may want.
-* The tree stage's hold repair on the input ports, which tripled against r15,
-  was not traced to its cause.
+* The tree stage's hold repair on the input ports tripled against r15. On
+  the routed block at FF, ``s_wgt_tdata[41]``'s budget counts from the port
+  budgets' reference register (``g_lane[4].u_lane.next_chunk_match[16]``,
+  behind a gate copy, clocked at 166.2 ps early), while its capturing
+  register on the ungated tree (``u_wgt_unpack.entry_data[1][41]``) is
+  clocked at 208.4 ps late, so the path carries a hold buffer (38.2 ps at
+  FF). The reference is chosen at the mean arrival at SS, and the gated and
+  ungated branches lie differently about the mean at FF. Why r17 needed
+  three times r15's buffers was not traced further.

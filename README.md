@@ -44,7 +44,7 @@ Closed: the specification, interface and review table (`doc/`), the bit-exact mo
 Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items):
 
 - Layer RC: at r17 M2 reads -5.9% and M5 -7.9% (samples of 188 and 81 nets, sampling intervals 5.6% and 6.9%; +1.4% and -1.1% at r15 with the same factors), new misses, and M7 is not measurable (0 nets of 5 um run 90% on it; 20 are needed; three ways to measure it failed). M6 passes (+0.7%) after its factor was recentred on its readings from r09 to r15 (-6.5% at r15). `make layer-segments`, which charges every signal net's RC segments to their layers, reads M2 +10.4% and M7 -9.6% against the same table, so the fit basis of the table is itself open (`signoff/pending`).
-- Stage spreads at r17: placement 231.6 ps on 8 of 200 endpoints (limit 60 ps) and the tree stage 52.8 ps on one (limit 40 ps), new misses (r15: 40.5 and 24.4 ps). The placement outliers are input-port paths that the tree stage's hold repair lengthens (746 hold buffers, 278 at r15), whose cause is not traced (`signoff/pending`).
+- Stage spreads at r17: placement 231.6 ps on 8 of 200 endpoints (limit 60 ps) and the tree stage 52.8 ps on one (limit 40 ps), new misses (r15: 40.5 and 24.4 ps). The placement outliers are input-port paths that the tree stage's hold repair lengthens (746 hold buffers, 278 at r15): at FF the port budgets' reference register, behind a gate copy, is clocked about 40 ps before the ungated capture registers. Why r17 needed three times r15's buffers is not traced (`signoff/pending`).
 - The `act_index` endpoints behind the 32-load pick-position distribution and the fetch unit's enables from `act_mask_captured` read optimistic before extraction; at r15 the ECO stage had to repair four of the latter (up to 12.1 ps), at r17 none missed. The fix tried for the distributions (fanout 16) cost 2,023 buffers and was not kept.
 - Hold is +9.4 ps at SS and +11.6 ps at FF (r17); a flat top may see 4 to 6 ps less.
 - The global-route stage report still times with the uncorrected estimate.
@@ -59,9 +59,9 @@ Open (detail in `signoff/pending` and in Sokolovite-SCE integration, Open items)
 
 ## Release
 
-Release 1.5 is run r17's hand-off: `make handoff` at a4e231e built the views from r17's ECO database (sha256 b20313b2089f), whose flow inputs are those of 8c5e56a, and its RTL carries both error-crossing mends. The release bars (`signoff run signoff/sce.toml --release`) are run on that database from a clone of the commit that brings this paragraph. Release 1.4 (dfdd6f9, r14) went before it: its RTL carries the toggle per kind, but a core reset there can set the error bits of kinds raised by earlier jobs. Release 1.3 (aeb01fa, r11) predates the toggles: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before them. The hand-off views are built by `make handoff` from the routed database (variant `eco`). Runs r15 (d1cc362) and r16 (8f1253f) gave SIGNOFF PASS but were not released. `runs/signoff.csv` keeps r14's figures.
+Release 1.5 is commit 98099c6: `signoff run signoff/sce.toml --release` on the r17 database from a clone of that commit gives SIGNOFF PASS (29 checks passed, with the locked limits and r14's recorded figures compared, 1,047 s), and `make handoff` at a4e231e built the views from it (ECO database sha256 b20313b2089f, flow inputs those of 8c5e56a, run record `runs/r17_core_reset_errors.rst`). Its RTL carries both error-crossing mends. Release 1.4 (dfdd6f9, r14) went before it: its RTL carries the toggle per kind, but a core reset there can set the error bits of kinds raised by earlier jobs. Release 1.3 (aeb01fa, r11) predates the toggles: its views describe a block that can lose a job's first error of a kind (and its interrupt) when the job before raised the same kind, software cleared the bit between the jobs, and `cfg_clk` is slower than about 12 ns. Release 1.2 (bafa649, r11), 1.1 (7b2dfd7, r10) and 1.0 (6da734b, r09) went before them. The hand-off views are built by `make handoff` from the routed database (variant `eco`). Runs r15 (d1cc362) and r16 (8f1253f) gave SIGNOFF PASS but were not released. `runs/signoff.csv` holds r17's figures, written by `signoff run signoff/sce.toml --record` on the r17 database at 98099c6 (SIGNOFF PASS, 28 passed).
 
-CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 26ce39f (code of 8f1253f) with an empty HOME and the locked limits beside: 12 passed, 0 failed, in 20.0 minutes on 6 threads, beside other runs (0d40c88: 12 passed in 20.0 minutes). The commits after it change documents only.
+CI (`.ci/run`, which calls `make test`) was rehearsed on a clean clone of 6aafbe4 with an empty HOME and the locked limits beside: 13 passed, 0 failed, in 15.4 minutes on 6 threads, beside other runs. The commits after it change documents only.
 
 ## Commands
 
